@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/stitch.odb
+read_db $::env(BUILD_DIR)/place.odb
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -188,30 +188,11 @@ foreach name {M5 M6} {
 create_ndr -name clock_double -width $widths -spacing $spacings
 assign_ndr -ndr clock_double -all_clocks
 
-# port budgets count from the built tree
-read_sdc $::env(SDC)
-
-# The scan enable is left free here so that the shift paths into SI are
-# repaired with the functional ones. Its own paths are not timed, since each
-# sign-off mode holds it constant.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
-estimate_parasitics -placement
-report_slack cts_before_repair
-
-# setup first, then hold with a margin for the extracted and flat figures
-repair_timing -setup -repair_tns 100
-set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
-puts "cts: [expr {[llength [$block getInsts]] - $before}] hold buffers"
-
+# the tree as built; timing repair follows the stitch, in its own stage
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_slack cts
 report_clock_skew
 report_design_area
-report_cell_usage
 
 write_db $::env(BUILD_DIR)/cts.odb

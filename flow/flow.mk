@@ -6,7 +6,7 @@ ID_MACRO_512 = fakeram_256x64
 ID_MACRO_1024 = fakeram_256x128
 ID_MACRO_2048 = fakeram7_256x256
 ID_MACRO = $(ID_MACRO_$(PRIMS))
-NUM_CORES = 4
+NUM_CORES = 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
@@ -23,6 +23,8 @@ FAST_LIBS = $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*
 SIGNAL_LAYERS = M1-M7
 CLOCK_LAYERS = M5-M6
 PLACE_DENSITY = 0.60
+# hold margin of the repairs after the tree, in ps
+HOLD_MARGIN = 3
 FLOW_SDC = constraints/func.sdc
 
 ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
@@ -31,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) PRIMS=$(PRIMS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
 OPENROAD = env PLATFORM_DIR=$(PLATFORM_DIR) ID_MACRO=$(ID_MACRO) BUILD_DIR=$(FLOW_BUILD) SDC=$(FLOW_SDC) \
   SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) \
+  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) HOLD_MARGIN=$(HOLD_MARGIN) \
   openroad -threads $(NUM_CORES) -no_init -exit
 
 # inputs of each stage; a stage reruns only when their content changes
@@ -42,12 +44,13 @@ STAGE_INPUTS_taps = $(FLOW_BUILD)/scan.odb flow/taps.tcl
 STAGE_INPUTS_pdn = $(FLOW_BUILD)/taps.odb flow/pdn.tcl
 STAGE_INPUTS_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SDC)
 STAGE_INPUTS_ir = $(FLOW_BUILD)/place.odb flow/ir.tcl $(FLOW_SDC)
-STAGE_INPUTS_stitch = $(FLOW_BUILD)/place.odb flow/stitch.tcl $(FLOW_SDC)
-STAGE_INPUTS_cts = $(FLOW_BUILD)/stitch.odb flow/cts.tcl flow/slack.tcl $(FLOW_SDC)
-STAGE_INPUTS_route = $(FLOW_BUILD)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SDC)
+STAGE_INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/slack.tcl $(FLOW_SDC)
+STAGE_INPUTS_stitch = $(FLOW_BUILD)/cts.odb flow/stitch.tcl $(FLOW_SDC)
+STAGE_INPUTS_repair = $(FLOW_BUILD)/stitch.odb flow/repair.tcl flow/slack.tcl $(FLOW_SDC)
+STAGE_INPUTS_route = $(FLOW_BUILD)/repair.odb flow/route.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_final = $(FLOW_BUILD)/route.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)
 
-STAGE_SETTINGS = $(PRIMS) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) \
+STAGE_SETTINGS = $(PRIMS) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(HOLD_MARGIN) \
   $(notdir $(SLOW_LIBS) $(TYPICAL_LIBS)) $(shell openroad -version 2>/dev/null)
 
 STAGE_COMMAND_synth = $(ORFS) clean_synth >/dev/null && $(ORFS) synth && \
@@ -71,8 +74,8 @@ STAGE_COMMAND_final = $(call STAGE_COMMAND_openroad,final) && \
     -rd tech_file=$(FLOW_BUILD)/final.lyt -rd layer_map= \
     -r $(FLOW_HOME)/util/def2stream.py >$(FLOW_BUILD)/gds.log 2>&1
 
-.PHONY: synth floorplan scan taps pdn place stitch cts route final ir flow-ci FORCE
-synth floorplan scan taps pdn place stitch cts route final: %: $(FLOW_BUILD)/%.odb
+.PHONY: synth floorplan scan taps pdn place cts stitch repair route final ir flow-ci FORCE
+synth floorplan scan taps pdn place cts stitch repair route final: %: $(FLOW_BUILD)/%.odb
 ir: $(FLOW_BUILD)/ir.rpt
 
 define run_stage
@@ -103,3 +106,18 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	grep '^ci:' $(FLOW_BUILD)/ci.log; \
 	exit $$status
 	ID_MACRO=$(ID_MACRO) python3 scripts/check_floorplan.py $(FLOW_BUILD)
+
+# hand-off views of the final layout: a timing model for each corner, each in
+# its own session, and the abstract
+VIEW_CORNERS = slow typical fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+.PHONY: views
+views: $(FLOW_BUILD)/final.odb
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typical) libs="$(VIEW_LIBS_typical)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
+	  env VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(OPENROAD) flow/views.tcl -log $(FLOW_BUILD)/views_$$corner.log >/dev/null || exit 1; \
+	  test -s $(FLOW_BUILD)/views/otley_vsr_$$corner.lib || { echo "views: no $$corner model"; exit 1; }; \
+	done
+	@test -s $(FLOW_BUILD)/views/otley_vsr.lef || { echo "views: no abstract"; exit 1; }

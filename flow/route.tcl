@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/cts.odb
+read_db $::env(BUILD_DIR)/repair.odb
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -30,7 +30,7 @@ report_slack route_global
 # timing repair on the global routes, then the moved cells rerouted
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repaired.rpt

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/place.odb
+read_db $::env(BUILD_DIR)/cts.odb
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
@@ -34,30 +34,69 @@ dict for {flop count} $both {
   }
 }
 
-# Chains are cut from the domain's flops in horizontal stripes of equal
-# count. Each stripe is walked in rows of about three microns, westward and
-# eastward in turn over an even number of rows, so that a chain starts and
-# ends on the east side, where the scan ports are.
+# The chains are stitched after the clock tree, so that consecutive flops
+# share a leaf clock net wherever they can: a shift path between two flops of
+# one leaf sees almost no skew and needs no hold buffer. The flops of each
+# leaf net form a cluster at the cluster's centre. The domain's clusters are
+# cut into horizontal stripes of about equal flop count, one a chain, and
+# each stripe is walked in rows of about eight microns, westward and eastward
+# in turn over an even number of rows, so that a chain starts and ends on the
+# east side, where the scan ports are. Inside a cluster the flops follow the
+# row's direction.
 proc order_chains {flops count} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set located {}
+  set members [dict create]
   foreach flop $flops {
-    lappend located [list $flop {*}[$flop getLocation]]
+    set net [[$flop findITerm CLK] getNet]
+    dict lappend members [expr {$net eq "NULL" ? "none" : [$net getName]}] $flop
   }
-  set located [lsort -integer -index 2 [lsort -integer -index 1 $located]]
-  set per_chain [expr {int(ceil(double([llength $located]) / $count))}]
+  set clusters {}
+  dict for {net cluster} $members {
+    set x 0
+    set y 0
+    set located {}
+    foreach flop $cluster {
+      lassign [$flop getLocation] fx fy
+      set x [expr {$x + $fx}]
+      set y [expr {$y + $fy}]
+      lappend located [list $flop $fx $fy]
+    }
+    set n [llength $cluster]
+    lappend clusters [list $located [expr {$x / $n}] [expr {$y / $n}] $n]
+  }
+  set clusters [lsort -integer -index 1 [lsort -integer -index 2 $clusters]]
+  set clusters [lsort -integer -index 2 $clusters]
+  set total [llength $flops]
   set chains {}
+  set taken 0
+  set first 0
   for {set chain 0} {$chain < $count} {incr chain} {
-    set stripe [lrange $located [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    # clusters up to this chain's share of the flops
+    set goal [expr {round(double($total) * ($chain + 1) / $count)}]
+    set last $first
+    set stripe {}
+    while {$last < [llength $clusters] && ($chain == $count - 1 || $taken < $goal)} {
+      set cluster [lindex $clusters $last]
+      if {$chain < $count - 1 && $taken > 0 && $taken + [lindex $cluster 3] > $goal \
+            && $goal - $taken < [lindex $cluster 3] / 2} {
+        break
+      }
+      lappend stripe $cluster
+      incr taken [lindex $cluster 3]
+      incr last
+    }
+    set first $last
     set height [expr {double([lindex $stripe end 2] - [lindex $stripe 0 2]) / $dbu}]
-    set rows [expr {max(2, 2 * round($height / 6.0))}]
+    set rows [expr {max(2, 2 * round($height / 16.0))}]
     set per_row [expr {int(ceil(double([llength $stripe]) / $rows))}]
     set order {}
     for {set row 0} {$row < $rows} {incr row} {
-      set members [lrange $stripe [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
+      set row_clusters [lrange $stripe [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
       set direction [expr {$row % 2 ? "-increasing" : "-decreasing"}]
-      foreach member [lsort -integer $direction -index 1 $members] {
-        lappend order [lindex $member 0]
+      foreach cluster [lsort -integer $direction -index 1 $row_clusters] {
+        foreach member [lsort -integer $direction -index 1 [lindex $cluster 0]] {
+          lappend order [lindex $member 0]
+        }
       }
     }
     lappend chains $order
