@@ -23,7 +23,7 @@ check-cases:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
-# the checks of every landing: cases, lock, design, bench and mutants, the flow
+# the checks of every landing: cases, lock, design, bench, coverage and mutants, the flow
 # through placement with its floorplan and constraint checks, and the early
 # sign-off run on the placed database
 ci:
@@ -34,11 +34,30 @@ picture: build/flow/place.odb
 	xvfb-run -a env BUILD_DIR=build/flow PICTURE_STAGE=place PICTURE=doc/figures/place.jpg \
 	  openroad -no_init -exit flow/picture.tcl > build/flow/picture.log 2>&1
 
-# every stage to GDS in build/flow, then the whole sign-off; takes hours, outside CI
-.PHONY: signoff
+# every stage to GDS in build/flow, the hand-off views, the whole sign-off
+# recorded in runs/signoff.csv, and the own checks; takes hours, outside CI
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff handoff
 signoff:
-	$(MAKE) final FLOW_BUILD=build/flow
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) final views FLOW_BUILD=build/flow
+	@status=0; set -o pipefail; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# the hand-off set, gathered from the flow and the sign-off run
+HANDOFF = build/handoff
+SIGNOFF_OUT = build/signoff/otley_vsr
+handoff:
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/liberty $(HANDOFF)/constraints $(HANDOFF)/reports
+	cp build/flow/final.gds build/flow/final.v build/flow/final.spef build/flow/scan_chains.txt $(HANDOFF)/
+	cp build/flow/views/otley_vsr.lef $(HANDOFF)/
+	cp build/flow/views/otley_vsr_*.lib $(HANDOFF)/liberty/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/constraints/
+	cp -r $(SIGNOFF_OUT)/power $(SIGNOFF_OUT)/ir $(HANDOFF)/reports/
+	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json
+	@ls -R $(HANDOFF) | head -40
 
 # Murphi models; run outside CI
 model:
@@ -58,7 +77,7 @@ OWN_CHECKS = scan-shift four-state power-ratio idle-sram-enables layout-targets 
 .PHONY: own-checks power-runs $(OWN_CHECKS)
 
 own-checks:
-	@status=0; \
+	@status=0; set -o pipefail; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

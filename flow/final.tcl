@@ -19,6 +19,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/final.v
 
 # slack on the extracted layout
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
 report_slack final
 report_clock_skew
 report_design_area
