@@ -200,19 +200,20 @@ module vsr_record
 
   assign s2_block = s2_valid && s2_kind == OPK_BLOCK;
 
-  // S2 lane depths, floor(z / 16), with the clamp to 24 bits decided here
-  // and applied in S3, so that the lane adders end at a register
-  logic [15:0][23:0] lane_whole;
-  logic [15:0]       lane_negative;
-  logic [15:0]       lane_over;
+  // S2 lane depths, floor(z / 16) clamped to 24 bits
+  logic [15:0][23:0] lane_depth;
 
   always_comb begin
     for (int l = 0; l < 16; l++) begin
       logic [27:0] whole;
       whole = 28'((s2_base + 32'(signed'(plane_offset[28 * l +: 28]))) >> 4);
-      lane_whole[l] = whole[23:0];
-      lane_negative[l] = whole[27];
-      lane_over[l] = whole[26:24] != 3'd0;
+      if (whole[27]) begin
+        lane_depth[l] = 24'd0;
+      end else if (whole[26:24] != 3'd0) begin
+        lane_depth[l] = 24'hffffff;
+      end else begin
+        lane_depth[l] = whole[23:0];
+      end
     end
   end
 
@@ -239,9 +240,6 @@ module vsr_record
   logic [1:0]        s3_kind;
   logic [15:0]       s3_mask;
   logic [10:0]       s3_seq;
-  logic [15:0][23:0] s3_whole;
-  logic [15:0]       s3_negative;
-  logic [15:0]       s3_over;
   logic [15:0][23:0] s3_depth;
   logic [15:0][23:0] s3_stored_depth;
   logic [15:0][11:0] s3_stored_tag;
@@ -265,9 +263,7 @@ module vsr_record
     s3_row <= s2_row;
     s3_mask <= s2_mask;
     s3_seq <= s2_seq;
-    s3_whole <= lane_whole;
-    s3_negative <= lane_negative;
-    s3_over <= lane_over;
+    s3_depth <= lane_depth;
     s3_stored_depth <= stored_depth;
     s3_stored_tag <= stored_tag;
     s3_written <= ts_rd_written;
@@ -285,13 +281,6 @@ module vsr_record
 
   assign s3_block = s3_valid && s3_kind == OPK_BLOCK;
 
-  // S3 lane depths clamped to [0, 2^24 - 1]
-  always_comb begin
-    for (int l = 0; l < 16; l++) begin
-      s3_depth[l] = s3_negative[l] ? 24'd0 : s3_over[l] ? 24'hffffff : s3_whole[l];
-    end
-  end
-
   // S3 newest row value, compare, write mask and merge, each lane in its own slice
   logic [15:0][23:0] s4_depth;
   logic [15:0][11:0] s4_tag;
@@ -301,8 +290,8 @@ module vsr_record
   logic [15:0][11:0] s6_tag;
   logic              s4_was_written;
   logic              s4_written;
+  logic [3:0]        s4_pass_group;
   logic              s4_any_pass;
-  logic              s4_write;
   logic              s5_written;
   logic              s6_written;
 
@@ -364,8 +353,9 @@ module vsr_record
     s4_row <= s3_row;
     s4_depth <= merged_depth;
     s4_tag <= merged_tag;
-    s4_any_pass <= |lane_pass;
-    s4_write <= s3_kind == OPK_BLOCK && |lane_pass;
+    for (int g = 0; g < 4; g++) begin
+      s4_pass_group[g] <= |lane_pass[4 * g +: 4];
+    end
     s4_was_written <= newest_written[0];
     rec_wr_lanes <= lane_write;
   end
@@ -373,9 +363,10 @@ module vsr_record
   assign s4_block = s4_valid && s4_kind == OPK_BLOCK;
 
   // S4 masked write; a block with no passing lane leaves the row alone.
-  // Whether any lane of a block passed is registered on its own, so that
-  // the write enable of the tag macros and the written flags leaves a flop.
-  assign rec_wr_en = s4_valid && s4_write;
+  // The lanes are ORed by four in S3, so that the write enable of the tag
+  // macros and the written flags is one gate from the registers.
+  assign s4_any_pass = |s4_pass_group;
+  assign rec_wr_en = s4_block && s4_any_pass;
   assign rec_wr_slot = s4_slot;
   assign rec_wr_row = s4_row;
   assign rec_wr_depth = s4_depth;
