@@ -148,8 +148,9 @@ runs on the synthesized netlist; the final netlist follows the first route.
        from the netlist after the scan swap, and ``PRIMS`` is chosen from the placed
        trial count with the kit's allowance for clock and hold buffers.
      - placed count of the trial placement at 1,024 (88,396 instances, 5,380 repair
-       buffers, specification, Measured size). Counts after the clock tree and the hold
-       buffers: not yet run.
+       buffers, specification, Measured size). At 512 (run r11): 73,505 placed
+       instances, then 2,439 clock buffers and 1,770 hold buffers, 78,964 instances
+       after the repair that follows the tree.
    * - R13
      - The sign-off cell limit is 100,000, twice the planned 50,000, so a netlist far
        above the plan still passes the size check.

@@ -1142,8 +1142,10 @@ Floorplan
 
 The outline is a 3:2 rectangle, sized at RTL freeze so that the synthesized cells after
 the scan swap and the macros fill 52% of the core. The flow computes it from the
-synthesized netlist, with every flop counted at the size of its scan twin. At
-``PRIMS`` = 512:
+synthesized netlist, with every flop counted at the size of its scan twin. The RTL was
+frozen at commit 09b0373 (``PRIMS`` = 512), whose synthesis gives 70,112 cells, 15,610
+scan flops and 8 reset synchronizer flops. The outline below is derived from that
+netlist:
 
 .. list-table::
    :header-rows: 1
@@ -1155,20 +1157,26 @@ synthesized netlist, with every flop counted at the size of its scan twin. At
      - 6 x 8.36 x 33.6 + 6 x 8.36 x 28.0 + 2 x 16.72 x 42.0
      - 4,494 um²
    * - cell area after the scan swap
-     - synthesized netlist, 15,609 flops as ``SDFH`` cells
-     - 10,954 um²
+     - synthesized netlist, 15,610 flops as ``SDFH`` cells
+     - 10,965 um²
    * - core area at 52%
-     - (10,954 + 4,494) / 0.52
-     - 29,708 um²
+     - (10,965 + 4,494) / 0.52
+     - 29,730 um²
    * - core height
-     - √(29,708 / 1.5) = 140.73 um, rounded to 261 pairs of 0.27 um rows
+     - √(29,730 / 1.5) = 140.78 um, rounded to 261 pairs of 0.27 um rows
      - 140.94 um
    * - core width
      - 1.5 x 140.94, a whole number of 0.054 um sites (3,915)
      - 211.41 um
    * - utilization of the core
-     - 15,448 / (211.41 x 140.94)
-     - 51.8%
+     - 15,460 / (211.41 x 140.94)
+     - 51.9%
+   * - die, with a 1.08 um margin on each side
+     - 213.57 x 143.10 um
+     - 30,562 um² (0.0306 mm²)
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test, and is recorded in the runs.
 
 Clock, hold and repair buffers come on top. At 1,024 the trial placement added 5,380
 repair buffers and 5,253 tap and end-cap cells. The first estimate had given

@@ -101,6 +101,16 @@ first global route. Area is the placed design area including the 14 macros.
      - 0 (global route)
      - not run
      - not read
+   * - :doc:`r11-stitch-after-tree`
+     - 09b0373
+     - clock tree, scan stitch by leaf clock net, repair
+     - 78,964
+     - -79.1 / -18,133
+     - +4.4 / 0
+     - +10.3 SS, +2.9 FF (1,770 hold buffers)
+     - n/a
+     - n/a
+     - 16,347
 
 Other records:
 
