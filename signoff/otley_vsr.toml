@@ -39,12 +39,12 @@ model = ["macros/fakeram_256x64.sv"]
 [power.macro_mw]
 fakeram_256x64 = 1.8
 
-# scan is stitched after placement; the functional compare holds it off
+# scan is stitched after the clock tree; the functional compare holds it off
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "chains are stitched by location after placement; scan_out is tied low in the RTL until then"
+reason = "chains are stitched by leaf clock net and location after the clock tree; scan_out is tied low in the RTL until then"
 
 # beats are 16 bytes and bursts at most 4 beats, so these bits never change
 [[allow]]
