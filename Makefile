@@ -29,9 +29,10 @@ bench:
 ci:
 	scripts/ci.sh
 
-# the README's picture of the placed block
-picture: build/flow/place.odb
-	xvfb-run -a env BUILD_DIR=build/flow PICTURE_STAGE=place PICTURE=doc/figures/place.jpg \
+# the README's picture of the block at a stage of the flow
+PICTURE_STAGE ?= place
+picture: build/flow/$(PICTURE_STAGE).odb
+	xvfb-run -a env BUILD_DIR=build/flow PICTURE_STAGE=$(PICTURE_STAGE) PICTURE=doc/figures/$(PICTURE_STAGE).jpg \
 	  openroad -no_init -exit flow/picture.tcl > build/flow/picture.log 2>&1
 
 # every stage to GDS in build/flow, the hand-off views, the whole sign-off

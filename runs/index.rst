@@ -111,6 +111,16 @@ first global route. Area is the placed design area including the 14 macros.
      - n/a
      - n/a
      - 16,347
+   * - :doc:`r12-route`
+     - 09b0373
+     - global route; first detailed route stopped
+     - 78,964 before route repair
+     - -119.8 / -35,315
+     - -23.6 / -43
+     - +6.7 SS, -4.3 FF
+     - not read
+     - 17,145 router markers after two passes
+     - not read
 
 Other records:
 

@@ -11,58 +11,69 @@ and per-pixel sample indices. It is one flat block, `otley_vsr`, in ASAP7 at
 macros. The specification is [doc/specification.rst](doc/specification.rst)
 and the port-level behaviour [doc/interface.rst](doc/interface.rst).
 
-![placed trial, PRIMS = 512](doc/figures/place.jpg)
+![placed block after the clock tree, PRIMS = 512](doc/figures/repair.jpg)
 
-The picture is the placed trial of run r03 (north band of depth and tag
-macros, ID macros in the south-west), drawn by `make picture`.
+The picture is the block of the frozen RTL after the clock tree, the scan
+stitch and timing repair (run r11): the north band of depth and tag macros,
+the ID macros in the south-west, and the bump pads of the M9 straps. It is
+drawn by `make picture PICTURE_STAGE=repair`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench and the flow through
-placement are complete at full size. The first back-end pass reached a clean
-global route (scan stitched, clock trees built, gpu_clk -92.6 ps, run r10);
-the detailed route, GDS and the whole sign-off run have not been done yet,
-and the RTL is not frozen. The figures below come from the runs named, at the commit given.
+The design is **not signed off**. The RTL is frozen at 09b0373 and the
+outline is derived from its synthesis (specification, Floorplan). The flow
+runs through the clock tree, the scan stitch, timing repair and global route;
+the detailed route, the GDS and the whole sign-off run are not done (run r12:
+the first detailed route was stopped on clock wires that M5's width table does
+not allow, and the fixed route was still running when these figures were
+taken). Figures come from the runs named, at the commit given.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 | bench `workload`, 5062411 |
-| acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline (the 4 asserted in the RTL) | bench, 5062411 |
-| gpu_clk setup at SS, 5% OCV | 909 ps, slack at least 0 | -40.3 ps, TNS -6.97 ns (placement, ideal clocks; r06 read +2.8 ps) | r09, 6b481d2 |
-| fabric_clk setup at SS | 1,250 ps, slack at least 0 | +91.0 ps (placement, ideal clocks) | r09, 6b481d2 |
-| hold at SS and FF, both modes | slack at least 0 | func at global route: +15.6 ps SS, -6.6 ps FF (16,285 hold buffers); shift not analysed | r10, a95efbb |
-| shift mode (10 ns) | setup and hold met | not analysed yet | |
-| utilization | 52% | 51.8% at the floorplan, after the scan swap | r03, a95efbb |
-| outline | 3:2 | core 211.41 x 140.94 um | r03, a95efbb |
-| SLVT share | at most 25% of cells | 5.53% of placed standard cells (3,802 of 68,745) | `scripts/layout_targets.tcl` on r06, 5062411 |
-| idle standard-cell power | at most 15% of full load | not measured yet | |
-| replay-only standard-cell power | at most 45% of full load | not measured yet | |
-| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 5.27% VDD, 3.46% VSS at an estimated 83 mW full load (first grid: 11.84% vectorless, r04) | r07, a95efbb |
-| size | about 50,000 placed instances | 73,384 at PRIMS = 512 | r09, 6b481d2 |
-| four-state after reset | no control output unknown | all 13 known on the synthesized netlist | `scripts/four_state.py`, r09, 6b481d2 |
-| coverage | 90% of lines and branches | 99.2% lines, 98.1% branches | sign-off `coverage`, 5062411 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (five survivors change nothing at the ports, r08) | sign-off `mutants`, r08 |
+| throughput `stream_rate` | at least 1.0 | 1.0 | bench `workload`, 09b0373 |
+| acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline (the 4 asserted in the RTL) | bench, 09b0373 |
+| gpu_clk setup at SS, 5% OCV | 909 ps, slack at least 0 | -79.1 ps, TNS -18.1 ns after the tree and repair; -119.8 ps at global route (S2 lane adders) | r11, r12, 09b0373 |
+| fabric_clk setup at SS | 1,250 ps, slack at least 0 | +4.4 ps after repair; -23.6 ps at global route | r11, r12, 09b0373 |
+| hold at SS and FF, func mode | slack at least 0 | +10.3 ps SS, +2.9 ps FF after repair (1,770 hold buffers); -4.3 ps FF at global route | r11, r12, 09b0373 |
+| shift mode (10 ns) | setup and hold met | not analysed on a routed layout | |
+| utilization | 52% at RTL freeze | 51.9% of the core from the frozen netlist; 54.9% after the tree and repair | specification, r11 |
+| outline | 3:2 | core 211.41 x 140.94 um, die 213.57 x 143.10 um (0.0306 mm²) | specification, 09b0373 |
+| SLVT share | at most 25% of cells | 4.84% (3,603 of 74,454 standard cells) after repair | `make layout-targets`, r11 database |
+| port-register clock skew | within the sign-off clock limits | gpu_clk 144.6 ps SS, 84.1 ps FF; fabric_clk 125.6 ps SS over the port registers | `make layout-targets`, r11 database |
+| idle standard-cell power | at most 15% of full load | not measured: no routed netlist | |
+| replay-only standard-cell power | at most 45% of full load | not measured: no routed netlist | |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 5.27% VDD, 3.46% VSS at an estimated 83 mW full load | r07, a95efbb |
+| size | about 50,000 placed instances | 73,505 placed, 78,964 after the tree and repair | r11, 09b0373 |
+| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,139 to 2,150 flops, 2 fabric_clk chains of 1,370; all shift clean | `scripts/scan_shift.py`, r12 (repaired netlist) |
+| four-state after reset | no control output unknown | all 13 known on the repaired netlist | `scripts/four_state.py`, r12 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.3% branches (in CI since 37f34b7) | sign-off `coverage`, r12, 09b0373 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20; the four survivors are sites reasoned in r08 | sign-off `mutants`, r12, 09b0373 |
 
 Closed: lock, design and bench under the sign-off command, with coverage and
-mutants above their bars; the two Murphi models; the trial placement within 5%
-of the period.
+mutants above their bars and coverage in CI; the two Murphi models; the RTL
+freeze and the outline; hold after the tree with 1,770 hold buffers (r11);
+scan shift and four-state simulation on the repaired netlist.
 
 Open:
-- the detailed route, GDS and the whole sign-off run in both modes; the
-  global route of r10 needs fewer hold buffers (16,285, mostly on scan
-  inputs) and a faster record-pipeline write enable first;
-- static IR drop, twice the limit after the first grid change, with the
-  worst point at the band's north-east end far from the VDD bumps;
+- the detailed route, GDS, hand-off views and the whole sign-off run in both
+  modes, with the own checks on the final netlist (`make signoff` runs all of
+  them);
+- gpu_clk setup: the S2 lane adders miss by 80 to 120 ps after the tree; a
+  synthesis with the area script met setup after the tree (r12) and is the
+  first candidate;
+- the clock tree stage still assigns a double-width rule that the route stage
+  replaces (r12);
+- port-register skew of 85 to 145 ps;
+- static IR drop, twice the limit, with the worst point at the band's
+  north-east end far from the VDD bumps;
 - the instance count, 47% above the plan at the smallest allowed PRIMS
   (the plan's flop estimate was low; nothing was cut or padded, see r01);
-- five surviving mutants that change nothing the ports can show (r08);
-- the SRAM-enable check of the idle run, which the bench cannot make from the
-  ports and which comes from the netlist's idle activity;
-- the four-state simulation of the final netlist (it passes on the
-  synthesized netlist, r09).
+- four surviving mutants at sites that r08 reasons change nothing the ports
+  can show.
 
-Every open sign-off item stands in [signoff/pending](signoff/pending) with its
-figure. The runs and their records are in [runs/](runs/index.rst).
+The design is one flat level, so flat timing across a hierarchy does not
+arise. Every open sign-off item stands in [signoff/pending](signoff/pending)
+with its figure. The runs and their records are in [runs/](runs/index.rst).
 
 ## Tools
 
@@ -75,14 +86,16 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases up to date, lock, design, bench and mutants under `signoff`, the flow through placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: generated cases up to date, lock, design, bench, coverage and mutants under `signoff`, the flow through placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database |
 | `make bench` | lock, design and bench only |
 | `make place` | synthesis, floorplan, scan swap, taps, grid and placement into `build/flow/` |
 | `make ir` | static IR analysis of the placed design |
-| `make signoff` | every stage to GDS in `build/flow`, then the whole sign-off run (hours, outside CI) |
+| `make signoff` | every stage to GDS in `build/flow`, the hand-off views, the whole sign-off run recorded in `runs/signoff.csv`, the own checks and the hand-off set in `build/handoff` (hours, outside CI) |
+| `make views` | timing models at the slow, typical and fast corners and the abstract LEF of the final layout |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDCs, scan chain description and the power and IR reports, gathered in `build/handoff` |
 | `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, idle SRAM enables, SLVT share and port-register skew, IR maps |
 | `make model` | the two Murphi models (outside CI) |
-| `make picture` | the picture above |
+| `make picture PICTURE_STAGE=repair` | the picture above |
 
 `build/` holds every result and may be a link to a cache folder; each stage
 reruns only when the content of its inputs changes.
