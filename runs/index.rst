@@ -115,10 +115,10 @@ first global route. Area is the placed design area including the 14 macros.
      - 09b0373
      - global route; first detailed route stopped
      - 78,964 before route repair
-     - -119.8 / -35,315
-     - -23.6 / -43
-     - +6.7 SS, -4.3 FF
-     - not read
+     - -120.2 / -36,882
+     - -30.9 / -65
+     - +11.7 SS, -5.0 FF (4,611 hold buffers)
+     - 0 (global route)
      - 17,145 router markers after two passes
      - not read
 

@@ -32,6 +32,17 @@ the spacing on M5 and M6 before global routing. The tree stage still assigns
 the double-width rule, which the route stage replaces; the tree stage was not
 rerun for it.
 
+Second route
+------------
+
+With the clock rule of layer width and double spacing, global routing had no
+overflow (26.6% of the capacity used). The repair at global route added 2,841
+hold buffers, since the narrower clock wires moved the leaf arrivals::
+
+    route_global: gpu_clk, setup slow WNS -142.8 ps TNS -41163.1 ps (566), hold slow WNS -81.8 ps, hold fast WNS -81.6 ps (999)
+    route_repaired: gpu_clk, setup slow WNS -120.2 ps TNS -36881.9 ps (566), hold slow WNS 11.7 ps, hold fast WNS 1.9 ps
+    route_repaired: fabric_clk, setup slow WNS -30.9 ps TNS -64.9 ps (4), hold slow WNS 12.5 ps, hold fast WNS -5.0 ps (11)
+
 Checks on the repaired netlist
 ------------------------------
 

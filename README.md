@@ -32,9 +32,9 @@ taken). Figures come from the runs named, at the commit given.
 |---|---|---|---|
 | throughput `stream_rate` | at least 1.0 | 1.0 | bench `workload`, 09b0373 |
 | acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline (the 4 asserted in the RTL) | bench, 09b0373 |
-| gpu_clk setup at SS, 5% OCV | 909 ps, slack at least 0 | -79.1 ps, TNS -18.1 ns after the tree and repair; -119.8 ps at global route (S2 lane adders) | r11, r12, 09b0373 |
-| fabric_clk setup at SS | 1,250 ps, slack at least 0 | +4.4 ps after repair; -23.6 ps at global route | r11, r12, 09b0373 |
-| hold at SS and FF, func mode | slack at least 0 | +10.3 ps SS, +2.9 ps FF after repair (1,770 hold buffers); -4.3 ps FF at global route | r11, r12, 09b0373 |
+| gpu_clk setup at SS, 5% OCV | 909 ps, slack at least 0 | -79.1 ps, TNS -18.1 ns after the tree and repair; -120.2 ps, TNS -36.9 ns at global route (S2 lane adders) | r11, r12, 09b0373 |
+| fabric_clk setup at SS | 1,250 ps, slack at least 0 | +4.4 ps after repair; -30.9 ps at global route | r11, r12, 09b0373 |
+| hold at SS and FF, func mode | slack at least 0 | +10.3 ps SS, +2.9 ps FF after repair (1,770 hold buffers); at global route +11.7 ps SS, gpu_clk +1.9 ps FF, fabric_clk -5.0 ps FF (2,841 more) | r11, r12, 09b0373 |
 | shift mode (10 ns) | setup and hold met | not analysed on a routed layout | |
 | utilization | 52% at RTL freeze | 51.9% of the core from the frozen netlist; 54.9% after the tree and repair | specification, r11 |
 | outline | 3:2 | core 211.41 x 140.94 um, die 213.57 x 143.10 um (0.0306 mm²) | specification, 09b0373 |
