@@ -100,3 +100,7 @@ coverage 99.4% of lines and 98.3% of branches, mutants 29 of 30 and 17 of 20 in
 control logic. The four survivors are sites that r08 reasons about: 29 (bit 6
 of the S4 tag forward), 90 and 102 (the ID store's part-row flag) and 98
 (``axi_awready`` in the AW load condition, r08's 97).
+
+CI from a fresh clone of 6c20988 (``bash .ci/run`` with an empty environment)
+passed: cases 2 s, function (with coverage) 284 s, flow through placement
+955 s, early sign-off 118 s.
