@@ -14,7 +14,8 @@ netlist yet. The two Murphi models are described in the specification (Protocol 
 Three findings are covered in part by runs that have not been made yet, since they
 belong to the first full back-end pass: the IR sign-off of R9 and the counts after the
 clock tree of R12. The rows say "not yet run" for them. The four-state simulation of R8
-runs on the synthesized netlist; the final netlist follows the first route.
+runs on the synthesized and the repaired netlist; the final netlist follows the detailed
+route.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,9 @@ runs on the synthesized netlist; the final netlist follows the first route.
        and ready outputs are forced to 0 from the reset.
      - ``reset_fabric`` and ``reset_gpu`` (``axi_awvalid`` held by ``axi_awready`` low,
        shader stalled). Four-state simulation of the synthesized netlist after reset
-       (``scripts/four_state.py``): all 13 control outputs known (run r09).
+       (``scripts/four_state.py``): all 13 control outputs known (run r09), and on the
+       netlist after the clock tree, scan stitch and repair (run r12). The final
+       netlist follows the detailed route.
    * - R9
      - The macros alone draw 33.6 mW over a core of about 24,000 um² (1.4 W/mm²), and
        the north band about 6 W/mm² locally. An estimate for this kit with one feed
