@@ -11,9 +11,9 @@ Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected
 ``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and none has been run on a
 netlist yet. The two Murphi models are described in the specification (Protocol models).
 
-Three findings are covered in part by runs that have not been made yet, since they
-belong to the first full back-end pass: the IR sign-off of R9 and the counts after the
-clock tree of R12. The rows say "not yet run" for them. The four-state simulation of R8
+Two findings are covered in part by runs that have not been made yet, since they need
+the routed layout: the IR sign-off of R9 and the routed counts of R12. The rows say
+"not yet run" for them. The four-state simulation of R8
 runs on the synthesized and the repaired netlist; the final netlist follows the detailed
 route.
 
@@ -153,7 +153,7 @@ route.
      - placed count of the trial placement at 1,024 (88,396 instances, 5,380 repair
        buffers, specification, Measured size). At 512 (run r11): 73,505 placed
        instances, then 2,439 clock buffers and 1,770 hold buffers, 78,964 instances
-       after the repair that follows the tree.
+       after the repair that follows the tree. Routed counts: not yet run.
    * - R13
      - The sign-off cell limit is 100,000, twice the planned 50,000, so a netlist far
        above the plan still passes the size check.
