@@ -35,6 +35,9 @@ rerun for it.
 Second route
 ------------
 
+The second detailed route started at 15:25 and had not ended an hour later,
+when this record was written; its log is written only at the end of a pass.
+
 With the clock rule of layer width and double spacing, global routing had no
 overflow (26.6% of the capacity used). The repair at global route added 2,841
 hold buffers, since the narrower clock wires moved the leaf arrivals::
@@ -84,13 +87,17 @@ period) was taken through repair on the same RTL:
    * - hold buffers
      - 1,770
      - 1,800
-   * - global route, gpu_clk WNS before repair (ps)
-     - -130.5
-     - -188.7
+   * - global route with the double-width clock rule, gpu_clk WNS / TNS before repair (ps)
+     - -130.5 / -40,922
+     - -188.7 / -34,659
+   * - global route with the layer-width clock rule, gpu_clk WNS / TNS before repair (ps)
+     - -142.8 / -41,163
+     - -171.6 / -15,152
 
-The area script met setup after the tree, but read worse than the speed script
-at global route before repair. Its route repair and detailed route were not
-run, so it is not taken. It stays the first candidate for closing setup.
+The area script met setup after the tree. At global route it reads a worse WNS
+than the speed script but less than half the TNS. Its route repair had not
+ended and its detailed route was not run, so it is not taken. It stays the
+first candidate for closing setup.
 
 Function checks on the frozen RTL
 ---------------------------------
