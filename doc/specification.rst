@@ -1143,9 +1143,9 @@ Floorplan
 The outline is a 3:2 rectangle, sized at RTL freeze so that the synthesized cells after
 the scan swap and the macros fill 52% of the core. The flow computes it from the
 synthesized netlist, with every flop counted at the size of its scan twin. The RTL was
-frozen at commit 09b0373 (``PRIMS`` = 512), whose synthesis gives 70,112 cells, 15,610
-scan flops and 8 reset synchronizer flops. The outline below is derived from that
-netlist:
+frozen at commit 09b0373 (``PRIMS`` = 512). Its synthesis with the area-first ABC script
+(run r13) gives 71,472 cells, 15,610 scan flops and 8 reset synchronizer flops. The
+outline below is derived from that netlist:
 
 .. list-table::
    :header-rows: 1
@@ -1158,22 +1158,22 @@ netlist:
      - 4,494 um²
    * - cell area after the scan swap
      - synthesized netlist, 15,610 flops as ``SDFH`` cells
-     - 10,965 um²
+     - 10,841 um²
    * - core area at 52%
-     - (10,965 + 4,494) / 0.52
-     - 29,730 um²
+     - (10,841 + 4,494) / 0.52
+     - 29,490 um²
    * - core height
-     - √(29,730 / 1.5) = 140.78 um, rounded to 261 pairs of 0.27 um rows
-     - 140.94 um
+     - √(29,490 / 1.5) = 140.21 um, rounded up to 260 pairs of 0.27 um rows
+     - 140.40 um
    * - core width
-     - 1.5 x 140.94, a whole number of 0.054 um sites (3,915)
-     - 211.41 um
+     - 1.5 x 140.40, a whole number of 0.054 um sites (3,900)
+     - 210.60 um
    * - utilization of the core
-     - 15,460 / (211.41 x 140.94)
+     - 15,335 / (210.60 x 140.40)
      - 51.9%
    * - die, with a 1.08 um margin on each side
-     - 213.57 x 143.10 um
-     - 30,562 um² (0.0306 mm²)
+     - 212.76 x 142.56 um
+     - 30,331 um² (0.0303 mm²)
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a
 failing test, and is recorded in the runs.
@@ -1189,14 +1189,14 @@ The macros are placed from the data flow:
   [D4 D5 T2.0 T2.1], where Tk.s is tag macro k of slot s. Pins are on each macro's
   west edge on M4, so the west macro of every pair is mirrored and each pair faces one
   shared pin channel of 8 um. The band is 12 x 8.36 + 6 x 8 = 148.3 um long and 33.6 um
-  high, and runs from 63.1 um to 211.4 um east of the core's west edge.
+  high, and runs from 62.3 um to 210.6 um east of the core's west edge.
 - Record pipeline: under the band, in bit slices below the macros that hold them, so the
   S3 loop stays within a slice. Only the row-match and lane-pass signals cross the band.
 - South-west: the two ID macros against the west and south edges, mirrored so that
   their pins face east toward the list pass, each with an 8 um pin channel on its east
   side. They take 2 x (16.72 + 8) = 49.4 um of width and 42 um of height. The band and
-  the ID macros are apart in both directions: 49.4 + 148.3 = 197.7 um of the 211.41 um
-  width, and 33.6 + 42.0 = 75.6 um of the 140.94 um height, which leaves 65 um between
+  the ID macros are apart in both directions: 49.4 + 148.3 = 197.7 um of the 210.60 um
+  width, and 33.6 + 42.0 = 75.6 um of the 140.40 um height, which leaves 65 um between
   them.
 - West: ingress and plane, with the ``rast_`` pins, ``gpu_clk`` and ``gpu_rst_n``, above
   the ID macros.
@@ -1235,7 +1235,7 @@ several points. The macros' M4 supply pins are strapped on M5.
      - 6 x 2.5 + 6 x 2.5 + 2 x 1.8 mW
      - 33.6 mW
    * - macro power density over the core
-     - 33.6 mW / (211.41 x 140.94 um)
+     - 33.6 mW / (210.60 x 140.40 um)
      - 1.1 W/mm²
    * - north band density
      - 12 x 2.5 mW / (148.3 x 33.6 um)

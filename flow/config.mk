@@ -11,6 +11,9 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/vsr_pkg.sv \
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909
+# the area script's mapper works to the period given above, where the
+# speed script left the lane adders of the record pipeline as carry chains
+export ABC_AREA = 1
 export CORNER = WC
 
 # the stock adder map and the area-first script leave the record loop too slow

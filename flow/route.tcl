@@ -17,20 +17,8 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# The tree stage gives the clock nets twice the layer width, which M5 and M6
-# do not allow: their width tables start at 0.024 and 0.12 um, and 0.032 and
-# 0.16 um. The first detailed route kept 11,000 RECTONLY markers on M5 after two
-# passes. The clock nets route at the layer width with twice the spacing.
-set widths {}
-set spacings {}
-foreach name {M5 M6} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  set dbu [$block getDbUnitsPerMicron]
-  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_spacing -width $widths -spacing $spacings
-assign_ndr -ndr clock_spacing -all_clocks
+# The clock nets keep the tree stage's rule: layer width, twice the spacing
+# on M5 and M6.
 
 # M1 carries the cell pins and rails, so signal routes start on M2
 set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
