@@ -177,19 +177,7 @@ foreach entry $macro_clock_pins {
   puts [format "cts: %s %.1f ps from the registers' mean" $pin [expr {[mid_arrival $pin $port] - [dict get $means $port]}]]
 }
 
-# Clock nets on M5 and M6 at the layer width and twice the spacing. Twice the
-# width is not a legal wire there: the width tables of M5 and M6 start at
-# 0.024 and 0.12 um, and 0.032 and 0.16 um, and a first detailed route with
-# 0.048 um clock wires kept 11,000 RECTONLY markers on M5 after two passes (r12).
-set widths {}
-set spacings {}
-foreach name {M5 M6} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_spacing -width $widths -spacing $spacings
-assign_ndr -ndr clock_spacing -all_clocks
+# The clock nets' routing rule is the route stage's.
 
 # the tree as built; timing repair follows the stitch, in its own stage
 detailed_placement

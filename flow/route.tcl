@@ -17,8 +17,26 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# The clock nets keep the tree stage's rule: layer width, twice the spacing
-# on M5 and M6.
+# Clock nets route on M5 and M6 (CLOCK_LAYERS) with the default rule. Twice
+# the width is not a legal wire there (the width tables of M5 and M6 start at
+# 0.024 and 0.12 um, and 0.032 and 0.16 um; r12). A rule of the layer width and
+# twice the spacing made global routing take the clock nets the long way: the
+# record pipeline's S3 clock net at the second tree level carried 50 fF against
+# 14 fF without the rule, and hold at global route read -116.7 ps against
+# +15.6 ps (r13). Setting clock_rule to spacing brings that rule back.
+set clock_rule none
+if {$clock_rule eq "spacing"} {
+  set widths {}
+  set spacings {}
+  foreach name {M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set dbu [$block getDbUnitsPerMicron]
+    lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
+    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name clock_spacing -width $widths -spacing $spacings
+  assign_ndr -ndr clock_spacing -all_clocks
+}
 
 # M1 carries the cell pins and rails, so signal routes start on M2
 set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
