@@ -8,14 +8,13 @@ of the protocol models that changed the design beyond those cases. Each row give
 fix and the test or run that covers it.
 
 Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected with
-``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and none has been run on a
-netlist yet. The two Murphi models are described in the specification (Protocol models).
+``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and sign-off's gatesim
+runs them on the synthesized and the final netlist (run r13). The two Murphi models are
+described in the specification (Protocol models).
 
-Two findings are covered in part by runs that have not been made yet, since they need
-the routed layout: the IR sign-off of R9 and the routed counts of R12. The rows say
-"not yet run" for them. The four-state simulation of R8
-runs on the synthesized and the repaired netlist; the final netlist follows the detailed
-route.
+One finding is covered in part by a run that could not be made: the IR sign-off of R9,
+since sign-off's power measurement, which IR needs, stops on the ID macro (run r13).
+Its row says so.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +108,9 @@ route.
        and ready outputs are forced to 0 from the reset.
      - ``reset_fabric`` and ``reset_gpu`` (``axi_awvalid`` held by ``axi_awready`` low,
        shader stalled). Four-state simulation of the synthesized netlist after reset
-       (``scripts/four_state.py``): all 13 control outputs known (run r09), and on the
-       netlist after the clock tree, scan stitch and repair (run r12). The final
-       netlist follows the detailed route.
+       (``scripts/four_state.py``): all 13 control outputs known (run r09), on the
+       netlist after the clock tree, scan stitch and repair (run r12), and on the final
+       netlist of the routed layout (run r13).
    * - R9
      - The macros alone draw 33.6 mW over a core of about 24,000 um² (1.4 W/mm²), and
        the north band about 6 W/mm² locally. An estimate for this kit with one feed
@@ -121,8 +120,11 @@ route.
      - Each bump feeds its pad of about 16 um at several points, and IR is analysed on
        the first floorplan with the macro powers before the strap widths are fixed. The
        alternating 50 um bump array stays, since the requirement states it.
-     - IR analysis of the trial floorplan (``flow/ir.tcl``), sign-off ``ir`` check at
-       2.4% and the IR map at 1.25 times full load with the bumps marked: not yet run
+     - IR analysis of the trial floorplan (``flow/ir.tcl``): 5.27% on VDD at an
+       estimated 83 mW (run r07), above the 2.4%. Sign-off ``ir`` check at 2.4% and the
+       IR map at 1.25 times full load with the bumps marked: not run, since sign-off's
+       power measurement stops on the locked 256x128 ID macro entry, which the layout at
+       ``PRIMS`` = 512 does not hold (run r13). Open.
    * - R10
      - A tile of 1 header and 64 blocks records in 67 cycles, and the next TILE_BEGIN
        waits for a slot. The wait falls on a configuration beat, so a figure that counted
@@ -153,7 +155,9 @@ route.
      - placed count of the trial placement at 1,024 (88,396 instances, 5,380 repair
        buffers, specification, Measured size). At 512 (run r11): 73,505 placed
        instances, then 2,439 clock buffers and 1,770 hold buffers, 78,964 instances
-       after the repair that follows the tree. Routed counts: not yet run.
+       after the repair that follows the tree. Routed (run r13, area-script synthesis):
+       80,316 instances without fillers, of them 4,484 taps, 2,491 clock buffers and
+       1,915 hold buffers (1,800 after the tree, 115 at global route).
    * - R13
      - The sign-off cell limit is 100,000, twice the planned 50,000, so a netlist far
        above the plan still passes the size check.

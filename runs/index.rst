@@ -121,6 +121,16 @@ first global route. Area is the placed design area including the 14 macros.
      - 0 (global route)
      - 17,145 router markers after two passes
      - not read
+   * - :doc:`r13-area-script-route`
+     - 09b0373
+     - area-script synthesis, route, GDS, whole sign-off run (sign-off ``slack``, extracted)
+     - 80,316 (without fillers)
+     - -34.4 / -454
+     - +39.0 / 0
+     - -1.4 FF (2 endpoints), met at SS (1,915 hold buffers)
+     - 0 (global route)
+     - 0 router markers; sign-off drc passes
+     - 16,229
 
 Other records:
 

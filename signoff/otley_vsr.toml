@@ -51,3 +51,32 @@ reason = "chains are stitched by leaf clock net and location after the clock tre
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
 reason = "16-byte beats and bursts of at most 4 beats; writes are 64-byte aligned records and reads 16-byte aligned, as the interface specifies"
+
+# no packet kind defines rast_data[121:119]
+[[allow]]
+what = "unread_input"
+names = ["rast_data[119]", "rast_data[120]", "rast_data[121]"]
+reason = "no packet kind defines bits 121 to 119 of rast_data, and the interface specification (Rasterizer packets) has unlisted bits ignored"
+
+# clock-domain crossings (specification, Clocks and resets; interface, Resets)
+[[crossing]]
+scheme = "reset"
+from = ["gpu_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each asynchronous reset enters its domains only through a two-flop reset synchronizer (vsr_reset_sync), asserted at once and released on the clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.link_req", "u_reset_ctrl.link_ack"]
+reason = "the reset handshake between the domains: request and acknowledge are levels of a four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_w_fifo.wr_gray", "u_w_fifo.rd_gray", "u_r_fifo.wr_gray", "u_r_fifo.rd_gray", "u_b_fifo.wr_gray", "u_b_fifo.rd_gray", "u_aw_fifo.wr_gray", "u_aw_fifo.rd_gray", "u_ar_fifo.wr_gray", "u_ar_fifo.rd_gray", "u_w_fifo.wr_bin[4]", "u_r_fifo.wr_bin[4]", "u_b_fifo.rd_bin[2]", "u_aw_fifo.rd_bin[2]", "u_ar_fifo.rd_bin[2]"]
+gated_by = ["u_reset_ctrl.link_run", "u_reset_ctrl.fabric_link_run"]
+reason = "Gray-coded pointers of the asynchronous FIFOs, each through a two-flop synchronizer; synthesis merges the Gray pointer's top bit with the equal top bit of the binary pointer, which is why the binary bits are named. The synchronizers clear with both FIFO halves while the reset handshake holds link_run (gpu side) or fabric_link_run (fabric side) low (design review R4)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_w_fifo.g_entry[*].word", "u_r_fifo.g_entry[*].word", "u_b_fifo.g_entry[*].word", "u_aw_fifo.g_entry[*].word", "u_ar_fifo.g_entry[*].word"]
+reason = "FIFO words are written in one domain and read in the other only at entries that the synchronized Gray write pointer shows as written"
