@@ -173,3 +173,41 @@ The own checks on the final netlist and layout
   the same locked entry as ``power`` (7 minutes); the replay and workload runs
   were stopped, since they stop the same way. ``make idle-sram-enables`` and
   ``make ir-map`` have no input and fail.
+
+Power ratios from sign-off's per-instance power
+-----------------------------------------------
+
+The three runs were repeated in parallel (``signoff run --only power -D
+power_run=test=RUN -j 2``, 5.5 minutes each). Each check stops with the
+same error, but only after the measurement: ``power/power.log`` ends with
+``SCRIPT FINISHED`` and ``power/instances.tsv`` lists every instance's power.
+``scripts/power_ratio.py`` now takes the standard-cell power from that table
+where the check did not pass, after checking that the run finished and ran
+the named test, and fails on an unreadable line (seen on a copy of the idle
+folder with one damaged power figure, and with a copy whose run command named
+another test). At the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells (mW)
+     - share of full load
+     - limit
+   * - workload
+     - 27.515
+     - 100%
+     -
+   * - idle
+     - 5.239
+     - 19.0%
+     - 15% (miss)
+   * - replay
+     - 10.014
+     - 36.4%
+     - 45%
+
+In idle, the clock buffers take 2.23 mW and the flops 2.04 mW (of 7.40 and
+10.48 mW at full load): the trunks ahead of the clock gates and the flops on
+clocks without a gate keep switching. ``scripts/idle_sram_enables.py`` on the
+idle run: 28 enable pins of 14 macros, none toggles.

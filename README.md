@@ -40,8 +40,8 @@ come from the runs named, at the commit given.
 | utilization | 52% at RTL freeze | 51.9% of the core from the frozen netlist; 55% with the tree, repair and taps | specification, r13 |
 | outline | 3:2 | core 210.60 x 140.40 um, die 212.76 x 142.56 um (0.0303 mm²) | specification, 6445b1b |
 | SLVT share | at most 25% of cells | 6.90% (5,234 of 75,818 standard cells) | `make layout-targets`, r13 routed database |
-| idle standard-cell power | at most 15% of full load | not measured: sign-off's power measurement stops on the locked ID macro entry (see Open) | r13 |
-| replay-only standard-cell power | at most 45% of full load | not measured, as above | r13 |
+| idle standard-cell power | at most 15% of full load | 19.0% (5.24 of 27.52 mW, typical corner): the clock trunks ahead of the gates and the flops on ungated clocks | `scripts/power_ratio.py` on sign-off's per-instance power, r13 |
+| replay-only standard-cell power | at most 45% of full load | 36.4% (10.01 mW) | `scripts/power_ratio.py`, r13 |
 | static IR drop | 3% at 1.25 times full load (2.4% at full load) | not measured by sign-off, as above; the flow's analysis read 5.27% VDD, 3.46% VSS at an estimated 83 mW | r07, a95efbb |
 | size | about 50,000 placed instances; sign-off limit 100,000 | 80,316 instances in the routed layout without fillers (4,484 taps, 2,491 clock buffers, 1,915 hold buffers); sign-off `size` passes | r13, a103904 |
 | scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,141 to 2,150 flops, 2 fabric_clk chains of 1,369 and 1,371; all shift clean on the final netlist | `scripts/scan_shift.py`, r13 |
@@ -67,11 +67,15 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   AXI4 output buffers (0.38 ns against 0.32): a timing ECO on the routed
   database, with the slack read from its extraction, was running when these
   figures were taken.
-- power, IR drop, the idle and replay power ratios, the idle SRAM enables and
-  the IR maps: the requirements and the locked limits give the ID store two
-  256x128 macros, and at `PRIMS` = 512 the RTL uses 256x64 ones, so sign-off's
-  power measurement stops on the locked entry. The RTL is to take the 256x128
-  macro at every `PRIMS`.
+- power, IR drop and the IR maps: the requirements and the locked limits give
+  the ID store two 256x128 macros, and at `PRIMS` = 512 the RTL uses 256x64
+  ones, so sign-off's power check stops on the locked entry after measuring.
+  The RTL is to take the 256x128 macro at every `PRIMS`. Until then the power
+  ratios are summed from sign-off's per-instance power (`power/instances.tsv`),
+  which the check writes before it stops; the idle SRAM enables (none toggles)
+  come from the same runs.
+- idle standard-cell power, 19.0% against 15%: the clock trunks ahead of the
+  clock gates and the flops on ungated clocks still switch in idle.
 - the clock nets route with the default rule on M5 and M6: a rule of twice the
   spacing made global routing take the clock trunks three times the distance
   (r13);
