@@ -18,8 +18,13 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/final.v
 
 # slack on the extracted layout
+# ASAP7 has one set of extraction rules; the SPEF is read at each corner, or
+# the fast corner keeps the slow one's annotation
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
+read_spef -corner slow $::env(BUILD_DIR)/final.spef
+read_spef -corner fast $::env(BUILD_DIR)/final.spef
 report_slack final
 report_clock_skew
 report_design_area

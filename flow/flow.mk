@@ -49,6 +49,9 @@ STAGE_INPUTS_stitch = $(FLOW_BUILD)/cts.odb flow/stitch.tcl $(FLOW_SDC)
 STAGE_INPUTS_repair = $(FLOW_BUILD)/stitch.odb flow/repair.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_groute = $(FLOW_BUILD)/repair.odb flow/groute.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_route = $(FLOW_BUILD)/groute.odb flow/route.tcl
+# a timing ECO on the routed database; not on the way to final, since its
+# first run read worse after routing again (r13)
+STAGE_INPUTS_eco = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_final = $(FLOW_BUILD)/route.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)
 
 STAGE_SETTINGS = $(PRIMS) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(HOLD_MARGIN) \
@@ -75,8 +78,8 @@ STAGE_COMMAND_final = $(call STAGE_COMMAND_openroad,final) && \
     -rd tech_file=$(FLOW_BUILD)/final.lyt -rd layer_map= \
     -r $(FLOW_HOME)/util/def2stream.py >$(FLOW_BUILD)/gds.log 2>&1
 
-.PHONY: synth floorplan scan taps pdn place cts stitch repair groute route final ir flow-ci FORCE
-synth floorplan scan taps pdn place cts stitch repair groute route final: %: $(FLOW_BUILD)/%.odb
+.PHONY: synth floorplan scan taps pdn place cts stitch repair groute route eco final ir flow-ci FORCE
+synth floorplan scan taps pdn place cts stitch repair groute route eco final: %: $(FLOW_BUILD)/%.odb
 ir: $(FLOW_BUILD)/ir.rpt
 
 define run_stage

@@ -211,3 +211,35 @@ In idle, the clock buffers take 2.23 mW and the flops 2.04 mW (of 7.40 and
 10.48 mW at full load): the trunks ahead of the clock gates and the flops on
 clocks without a gate keep switching. ``scripts/idle_sram_enables.py`` on the
 idle run: 28 enable pins of 14 macros, none toggles.
+
+A timing ECO on the routed database
+-----------------------------------
+
+``flow/eco.tcl`` (stage ``eco``, run in a copy of the build folder) read the
+routed database, extracted it and read the SPEF at both corners; its slack
+then equalled sign-off's::
+
+    eco_before: gpu_clk, setup slow WNS -34.4 ps TNS -454.1 ps (40), hold slow WNS 9.5 ps TNS 0.0 ps (0), hold fast WNS -1.4 ps TNS -3.5 ps (6)
+    eco_before: fabric_clk, setup slow WNS 39.0 ps TNS 0.0 ps (0), hold slow WNS 17.4 ps TNS 0.0 ps (0), hold fast WNS 1.6 ps TNS 0.0 ps (0)
+
+The first two attempts stopped in the global router's incremental mode:
+``RSZ-0074`` (no route tree for a pin) while the repair asked for global-route
+parasitics, and ``GRT-0703`` once the changed nets were estimated from
+placement. The third kept the placement source for changed nets, repaired
+with a 10 ps setup and 5 ps hold margin (25 cells resized, 178 hold buffers,
+1 slew buffer; 202 instances new, resized or moved, only those free to move),
+removed every signal wire and routed again (0 markers after the router's
+passes). Extracted afterwards::
+
+    eco: gpu_clk, setup slow WNS -49.8 ps TNS -895.9 ps (42), hold slow WNS 12.2 ps TNS 0.0 ps (0), hold fast WNS -1.3 ps TNS -1.3 ps (1)
+    eco: fabric_clk, setup slow WNS 37.4 ps TNS 0.0 ps (0), hold slow WNS 16.2 ps TNS 0.0 ps (0), hold fast WNS 3.8 ps TNS 0.0 ps (0)
+
+Routing every net again moved the wires of paths that the repair had not
+touched, and setup came out 15 ps worse. The result was not taken: the
+final stage reads the route stage's database, and ``eco`` stays a stage of
+its own. A next attempt should keep the untouched nets' wires (route only the
+changed nets, or repair with more setup margin before the detailed route).
+
+The final stage now reads the SPEF at each corner after extraction: without
+that, its report read gpu_clk setup +127.1 ps and hold -22.7 ps at FF on the
+same layout where sign-off reads -34.4 ps and -1.4 ps.

@@ -64,9 +64,9 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   synthesized one and gatesim passes on both. Synthesis is to keep the flops'
   names.
 - gpu_clk setup (-34.4 ps), hold at FF (-1.4 ps) and slew on the constant
-  AXI4 output buffers (0.38 ns against 0.32): a timing ECO on the routed
-  database, with the slack read from its extraction, was running when these
-  figures were taken.
+  AXI4 output buffers (0.38 ns against 0.32). A first timing ECO on the
+  routed database (`make eco`) repaired them on its extraction but routed
+  every net again and read -49.8 ps afterwards, so it was not taken (r13).
 - power, IR drop and the IR maps: the requirements and the locked limits give
   the ID store two 256x128 macros, and at `PRIMS` = 512 the RTL uses 256x64
   ones, so sign-off's power check stops on the locked entry after measuring.
