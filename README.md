@@ -51,10 +51,12 @@ come from the runs named, at the commit given.
 
 Closed: lock, design, bench, coverage and mutants under the sign-off command,
 with coverage in CI; the two Murphi models; the RTL freeze and the outline;
-on the routed layout, sign-off's gatesim, equiv, structure, crossings, size,
-placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics,
-clocks, sdc, constrained and exceptions checks; scan shift and four-state
-simulation of the final netlist.
+on the routed layout, sign-off's gatesim, equiv, size, placement, macros,
+grid, routing, antenna, drc, lvs, corners, parasitics, clocks, sdc,
+constrained and exceptions checks in the whole run, and structure and
+crossings in a run of those two after the crossings and the unread inputs
+were listed in the configuration (r13); scan shift and four-state simulation
+of the final netlist; replay-only power and the idle SRAM enables.
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - `rtl`: the final netlist is not shown equal to the RTL at 1,640 registers,
