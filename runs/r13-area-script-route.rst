@@ -243,3 +243,11 @@ changed nets, or repair with more setup margin before the detailed route).
 The final stage now reads the SPEF at each corner after extraction: without
 that, its report read gpu_clk setup +127.1 ps and hold -22.7 ps at FF on the
 same layout where sign-off reads -34.4 ps and -1.4 ps.
+
+CI
+--
+
+CI from a fresh clone of b354d1a (``bash .ci/run`` with an empty environment
+and ``MAKEFLAGS=NUM_CORES=6``, so that it shared the machine with a route)
+passed: cases 1 s, function with coverage 243 s, flow through placement
+658 s, early sign-off 97 s.
