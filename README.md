@@ -25,7 +25,9 @@ ends in SIGNOFF FAIL (run r13). The RTL is frozen at 09b0373 and the outline
 is derived from its synthesis with the area-first ABC script (specification,
 Floorplan). Every stage runs to a routed GDS with no router marker, and the
 whole sign-off run has run on it with `--record` (runs/signoff.csv). Figures
-come from the runs named, at the commit given.
+come from the runs named, at the commit given. The routed layout is that of
+a103904; later commits changed the final stage's timing report and added the
+ECO stage, which the final stage does not read, so the layout is the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
