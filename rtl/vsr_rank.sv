@@ -14,6 +14,8 @@ module vsr_rank #(
   input  logic        lookup_en,
   input  logic        sum_en,
   input  logic [95:0] lookup_tag,
+  // two copies a lane of each tag's word field: low half, then high half
+  input  logic [2*8*$clog2(PRIMS/64)-1:0] lookup_select,
   output logic [95:0] lookup_entry
 );
 
@@ -213,8 +215,12 @@ module vsr_rank #(
     logic [63:0]          below;
     logic [63:0]          masked;
 
+    logic [WORD_BITS-1:0] word_high;
+
+    // tag[6 +: WORD_BITS] is the word; the select copies carry the same value
     assign tag = lookup_tag[12*i +: 12];
-    assign word = tag[6 +: WORD_BITS];
+    assign word = lookup_select[WORD_BITS*(2*i) +: WORD_BITS];
+    assign word_high = lookup_select[WORD_BITS*(2*i+1) +: WORD_BITS];
     assign bit_index = tag[5:0];
 
     for (genvar k = 0; k < 63; k++) begin : g_below
@@ -223,12 +229,16 @@ module vsr_rank #(
 
     assign below[63] = 1'b0;
 
-    assign masked = word_bits[word] & below;
+    assign masked = {word_bits[word_high][63:32], word_bits[word][31:0]} & below;
 
     always_ff @(posedge lookup_clk) begin
       lookup_valid[i] <= tag[11];
-      lookup_prefix[i] <= prefix[word];
+      lookup_prefix[i] <= prefix[word_high];
     end
+
+    // the copies equal the tag's word field whenever a lookup is taken
+    assert property (@(posedge gpu_clk) !lookup_en
+                     || (word == tag[6 +: WORD_BITS] && word_high == tag[6 +: WORD_BITS]));
 
     for (genvar c = 0; c < BYTES; c++) begin : g_byte
       always_ff @(posedge lookup_clk) begin

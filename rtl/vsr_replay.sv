@@ -42,6 +42,7 @@ module vsr_replay
   localparam int BITMAP_BURSTS = PRIMS / 512;
   localparam int BEAT_BITS = $clog2(BITMAP_BEATS);
   localparam int PRIM_BITS = $clog2(PRIMS) + 1;
+  localparam int RANK_WORD_BITS = $clog2(PRIMS / 64);
   localparam int LIST_BITS = $clog2(PRIMS / 4) + 1;
   localparam int INDEX_BURSTS = INDEX_BEATS / 4;
   localparam int SKID_DEPTH = 4;
@@ -652,6 +653,8 @@ module vsr_replay
     .gated_clk   (gear_clk)
   );
 
+  logic [31:0] gear_next [6];
+
   for (genvar p = 0; p < 6; p++) begin : g_gear
     logic [31:0] shifted;
     logic [2:0]  offset;
@@ -666,11 +669,30 @@ module vsr_replay
       assign shifted = gear_word[p];
     end
 
+    assign gear_next[p] = fresh ? beat_data[32*offset[1:0] +: 32] : shifted;
+
     always_ff @(posedge gear_clk) begin
-      if (fresh) begin
-        gear_word[p] <= beat_data[32*offset[1:0] +: 32];
-      end else begin
-        gear_word[p] <= shifted;
+      gear_word[p] <= gear_next[p];
+    end
+  end
+
+  // Word-select copies of the emitted tags. Each tag's word field selects one
+  // of the bitmap words for 64 mask bits and a prefix in its rank lane; from
+  // the gear word itself that was about 100 loads a bit behind two buffers,
+  // the slowest gpu_clk path of the first closure run. Two copies a lane
+  // (low and high half of the word) load the same value as the gear word on
+  // the same clock, so they always equal its word field; keep stops synthesis
+  // from merging them back into the gear word.
+  logic [95:0] gear_tag_next;
+  logic [2*8*RANK_WORD_BITS-1:0] gear_select;
+
+  assign gear_tag_next = {gear_next[2], gear_next[1], gear_next[0]};
+
+  for (genvar l = 0; l < 8; l++) begin : g_select
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge gear_clk) begin
+        gear_select[RANK_WORD_BITS*(2*l+c) +: RANK_WORD_BITS] <= gear_tag_next[12*l+6 +: RANK_WORD_BITS];
       end
     end
   end
@@ -723,6 +745,7 @@ module vsr_replay
     .lookup_en    (gear_emit && gear_kind),
     .sum_en       (lookup_valid && lookup_kind),
     .lookup_tag   ({gear_word[2], gear_word[1], gear_word[0]}),
+    .lookup_select(gear_select),
     .lookup_entry (rank_entry)
   );
 
