@@ -20,7 +20,7 @@ check-cases:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
 
 # lock, design and bench through the sign-off command
-bench:
+bench: macro-views
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
 # the checks of every landing: cases, lock, design, bench, coverage and mutants, the flow
@@ -28,6 +28,11 @@ bench:
 # sign-off run on the placed database
 ci:
 	scripts/ci.sh
+
+# the SRAM timing views that sign-off reads, without their power groups
+.PHONY: macro-views
+macro-views:
+	$(PYTHON) scripts/macro_views.py --lib-dir $(LIB_DIR) --out build/views/macros
 
 # the README's picture of the block at a stage of the flow
 PICTURE_STAGE ?= place
@@ -39,7 +44,7 @@ picture: build/flow/$(PICTURE_STAGE).odb
 # recorded in runs/signoff.csv, and the own checks; takes hours, outside CI
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff handoff
-signoff:
+signoff: macro-views
 	$(MAKE) final views FLOW_BUILD=build/flow
 	@status=0; set -o pipefail; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run.log || status=1; \
@@ -172,7 +177,7 @@ four-state:
 	$(PYTHON) scripts/four_state.py $(FINAL_NETLIST) $(OWN_BUILD)/four_state
 
 # sign-off's power measurement of each run, with the run chosen through [vars]
-power-runs:
+power-runs: macro-views
 	for run in idle replay workload; do \
 	  $(SIGNOFF) run $(CONFIG) --only power -D power_run=test=$$run -j 2 --out $(POWER_RUNS)/power_$$run || true; \
 	done

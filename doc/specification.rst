@@ -536,7 +536,10 @@ accepted it is running.
 #. Read the index buffer in 24 bursts of four. Each valid tag becomes its visible index,
    the prefix count of its word plus the popcount of the bits below it in that word, in
    two register stages. Eight samples are ranked a cycle, and the 128-bit beats are
-   regeared into 128 beats of kind 1, two pixels each.
+   regeared into 128 beats of kind 1, two pixels each. The gearbox keeps two
+   register copies of each tag's word field beside its three tag words, one for the
+   low and one for the high half of the selected bitmap word with its prefix, so that
+   no gearbox flop drives the whole word multiplexer of a lane (about 100 loads).
 
 A read is issued only when the R FIFO has room for all its beats, counted by 16 credits
 in the gpu domain, so the R channel is never held back by the shader. Shader beats pass

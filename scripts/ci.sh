@@ -23,6 +23,7 @@ step() {
 }
 
 step cases make check-cases
+step views make macro-views
 step function signoff run $config --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 step flow make flow-ci
 step early signoff run $config --early build/flow/place.odb -j 4 --out build/signoff/early

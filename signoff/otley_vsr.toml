@@ -22,17 +22,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The SRAM views without power groups (make macro-views): the specification's
+# full-load figure under [power.macro_mw] is then each macro's whole power, as
+# the power grid's analysis takes it, where sign-off would add it to the fake
+# views' own clock-pin energy (1.345 pJ an edge). Timing is the kit's view.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/views/macros/fakeregfile_128x64.lib", typical = "build/views/macros/fakeregfile_128x64.lib", fast = "build/views/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+lib = { slow = "build/views/macros/fakeregfile_64x64.lib", typical = "build/views/macros/fakeregfile_64x64.lib", fast = "build/views/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
+lib = { slow = "build/views/macros/fakeram_256x64.lib", typical = "build/views/macros/fakeram_256x64.lib", fast = "build/views/macros/fakeram_256x64.lib" }
 
 # scan is stitched after the clock tree; the functional compare holds it off
 [[inserted]]
