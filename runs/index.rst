@@ -148,6 +148,8 @@ Other records:
   and the first grid change (5.27% on VDD at an 83 mW estimate).
 - :doc:`r08-mutants`: the surviving mutants, two new tests and five reasoned
   survivors.
+- :doc:`r16-mutant-survivors`: the survivors after the replay gearbox change, busy-term
+  checks in the root-gate bench and finished proofs at the record and ID store ports.
 - :doc:`r15-mutant-survivors`: the survivors after the root clock gates, a test for
   the AW bubble and port miters for the other three, which did not finish.
 - :doc:`r05-own-checks-on-bad-input`: each of the project's own checks failing

@@ -200,6 +200,44 @@ module otley_vsr_gate_tb;
       fail($sformatf("fabric root gate open after %0d idle cycles", SLEEP_CYCLES));
   end
 
+  // Each root-gate term is loaded at every edge with the next value of what it stands
+  // for, so it holds that value in every cycle, reset cycles included. Checked between
+  // the edges of the free clocks.
+  int gpu_edges;
+  int fabric_edges;
+  logic fabric_signal;
+
+  initial begin
+    gpu_edges = 0;
+    fabric_edges = 0;
+  end
+
+  always @(negedge bench.gpu_clk) begin
+    gpu_edges++;
+    if (gpu_edges > 2) begin
+      if (bench.dut.u_record.busy !== !bench.dut.u_record.record_idle)
+        fail($sformatf("u_record.busy is %b with record_idle at %b", bench.dut.u_record.busy,
+                       bench.dut.u_record.record_idle));
+      if (bench.dut.u_id_store.busy !== bench.dut.u_id_store.write_valid)
+        fail($sformatf("u_id_store.busy is %b with write_valid at %b", bench.dut.u_id_store.busy,
+                       bench.dut.u_id_store.write_valid));
+      if (bench.dut.u_bitmap.busy !== (bench.dut.u_bitmap.set_any_q | bench.dut.u_bitmap.clear_q))
+        fail($sformatf("u_bitmap.busy is %b with set_any_q | clear_q at %b", bench.dut.u_bitmap.busy,
+                       bench.dut.u_bitmap.set_any_q | bench.dut.u_bitmap.clear_q));
+    end
+  end
+
+  always @(negedge bench.fabric_clk) begin
+    fabric_edges++;
+    fabric_signal = bench.dut.u_axi_manager.awvalid || bench.dut.u_axi_manager.wvalid
+                    || bench.dut.u_axi_manager.arvalid || bench.dut.u_axi_manager.b_count != 2'd0
+                    || bench.dut.u_axi_manager.r_count != 2'd0 || !bench.dut.u_axi_manager.bready
+                    || !bench.dut.u_axi_manager.rready;
+    if (fabric_edges > 2 && bench.dut.u_axi_manager.manager_busy !== fabric_signal)
+      fail($sformatf("u_axi_manager.manager_busy is %b while its registers give %b",
+                     bench.dut.u_axi_manager.manager_busy, fabric_signal));
+  end
+
   final begin
     logic [245:0] rest;
     if (compare && !gpu_diverged && $fscanf(gpu_trace, "%h\n", rest) == 1)

@@ -26,13 +26,18 @@ def design_files():
 
 
 def header(path):
-    # '# edit FILE', then '#   old: TEXT' and '#   new: TEXT', and '# scope MODULE'
+    # '# edit FILE', then '#   old: TEXT' and '#   new: TEXT', and '# scope MODULE';
+    # optional: '# wrap FILE', a module read with the RTL that the scope may name,
+    # '# macros FILE', models read in place of the macros of their names, and '# miter FILE', a
+    # miter of the modules gold and mutant used in place of the generated one,
+    # '# clock single', clock gates turned into register enables, and '# engine scorr',
+    # sby's model proved by correspond() below
     fields = {}
     with open(path) as stream:
         for line in stream:
             if not line.startswith("#"):
                 break
-            match = re.match(r"#\s+(edit|scope)\s+(\S+)", line)
+            match = re.match(r"#\s+(edit|scope|wrap|macros|miter|clock|engine)\s+(\S+)", line)
             if match:
                 fields[match.group(1)] = match.group(2)
             match = re.match(r"#\s+(old|new):\s?(.*)$", line.rstrip("\n"))
@@ -55,9 +60,16 @@ def mutate(source, target, fields):
         stream.write(text.replace(fields["old"], fields["new"]))
 
 
-def elaborate(rtl, scope, name, work):
+def elaborate(rtl, scope, name, work, fields):
     files = [os.path.join(rtl, os.path.relpath(path, "rtl")) for path in design_files()]
+    if "wrap" in fields:
+        files.append(os.path.join(ROOT, fields["wrap"]))
     macros = [os.path.join(ROOT, path) for path in MACROS]
+    if "macros" in fields:
+        with open(os.path.join(ROOT, fields["macros"])) as stream:
+            modelled = set(re.findall(r"^module\s+(\w+)", stream.read(), re.M))
+        macros = [path for path in macros if os.path.splitext(os.path.basename(path))[0] not in modelled]
+        macros.append(os.path.join(ROOT, fields["macros"]))
     script = os.path.join(work, f"{name}.ys")
     with open(script, "w") as stream:
         stream.write(f"read_slang --top {scope} --single-unit --ignore-timing --ignore-assertions "
@@ -72,7 +84,58 @@ def elaborate(rtl, scope, name, work):
     if done.returncode != 0:
         raise RuntimeError(f"yosys failed on {name}, see {log}")
     with open(os.path.join(work, name + ".json")) as stream:
-        return json.load(stream)["modules"][name]["ports"]
+        design = json.load(stream)
+    if fields.get("clock") == "single":
+        gates = single_clock(design["modules"][name])
+        with open(os.path.join(work, name + ".json"), "w") as stream:
+            json.dump(design, stream)
+        with open(log, "a") as stream:
+            stream.write(f"{gates} clock gates turned into register enables\n")
+            done = subprocess.run(["yosys", "-q", "-p", f"read_json {name}.json; opt_clean; write_rtlil {name}.il"],
+                                  stdout=stream, stderr=subprocess.STDOUT, cwd=work)
+        if done.returncode != 0:
+            raise RuntimeError(f"yosys failed on {name}, see {log}")
+    return design["modules"][name]["ports"]
+
+
+def single_clock(module):
+    # A register below a clock gate becomes a register on the gate's input clock that
+    # loads while the gate's latch holds 1. The latch is open while the clock is low, so
+    # at a rising edge it holds the enable of the cycle that ends there, and the proof
+    # can then run with one clock (multiclock off).
+    cells = module["cells"]
+    latches = {cell["connections"]["Q"][0]: cell for cell in cells.values()
+               if cell["type"] == "$dlatch" and int(cell["parameters"]["EN_POLARITY"], 2) == 0}
+    gated = {}
+    for cell in cells.values():
+        if cell["type"] != "$and" or len(cell["connections"]["Y"]) != 1:
+            continue
+        first, second = cell["connections"]["A"][0], cell["connections"]["B"][0]
+        for clock, latch in ((first, second), (second, first)):
+            if latch in latches and latches[latch]["connections"]["EN"] == [clock]:
+                gated[cell["connections"]["Y"][0]] = (clock, latches[latch]["connections"]["D"][0])
+    roots = set()
+    for cell in cells.values():
+        if cell["type"] not in ("$dff", "$dffe"):
+            if cell["type"] not in ("$dlatch",) and cell["type"].startswith("$") and "dff" in cell["type"]:
+                raise RuntimeError(f"register cell {cell['type']} is not handled")
+            continue
+        if int(cell["parameters"]["CLK_POLARITY"], 2) != 1:
+            raise RuntimeError("a register on a falling edge")
+        clock = cell["connections"]["CLK"][0]
+        if clock in gated:
+            if cell["type"] == "$dffe":
+                raise RuntimeError("a register with an enable below a clock gate")
+            clock, enable = gated[clock]
+            cell["type"] = "$dffe"
+            cell["parameters"]["EN_POLARITY"] = "1"
+            cell["connections"]["CLK"] = [clock]
+            cell["connections"]["EN"] = [enable]
+            cell["port_directions"]["EN"] = "input"
+        roots.add(clock)
+    if len(roots) > 1 or roots & set(gated):
+        raise RuntimeError(f"registers on {len(roots)} clocks after the gates were removed")
+    return len(gated)
 
 
 def miter_top(ports, scope, path):
@@ -123,9 +186,12 @@ def prove(sby, build, timeout):
     try:
         fields = header(sby)
         mutate(ROOT, os.path.join(work, "rtl_mutant"), fields)
-        ports = elaborate(os.path.join(ROOT, "rtl"), fields["scope"], "gold", work)
-        elaborate(os.path.join(work, "rtl_mutant"), fields["scope"], "mutant", work)
-        miter_top(ports, fields["scope"], os.path.join(work, "miter_top.sv"))
+        ports = elaborate(os.path.join(ROOT, "rtl"), fields["scope"], "gold", work, fields)
+        elaborate(os.path.join(work, "rtl_mutant"), fields["scope"], "mutant", work, fields)
+        if "miter" in fields:
+            shutil.copy(os.path.join(ROOT, fields["miter"]), os.path.join(work, "miter_top.sv"))
+        else:
+            miter_top(ports, fields["scope"], os.path.join(work, "miter_top.sv"))
         shutil.copy(sby, os.path.join(work, name + ".sby"))
     except (ValueError, RuntimeError, OSError) as error:
         return name, "ERROR", time.time() - start, str(error)
@@ -146,7 +212,38 @@ def prove(sby, build, timeout):
             match = re.search(r"DONE \((\w+), rc=\d+\)", line)
             if match:
                 status = match.group(1)
-    return name, status, time.time() - start, log
+    if fields.get("engine") != "scorr" or status != "PASS":
+        return name, status, time.time() - start, log
+    return correspond(name, work, start, timeout)
+
+
+def correspond(name, work, start, timeout):
+    # Signal correspondence merges every register that both copies hold equal, by
+    # induction over all inputs with the assumptions left out, and pdr then proves the
+    # rest under them. sby's model is used as it is, with its assumptions as the last
+    # outputs.
+    model = os.path.join(name, "model", "design_aiger.aig")
+    log = os.path.join(work, "abc.log")
+    count = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; print_stats"], cwd=work, capture_output=True,
+                           text=True)
+    found = re.search(r"The last (\d+) outputs are interpreted as constraints", count.stdout)
+    fold = f"constr -N {found.group(1)}; fold; strash; " if found else ""
+    script = f"read_aiger {model}; strash; &get; &scl; &scorr -C 5000; &put; {fold}orpos; print_stats; pdr -v"
+    with open(log, "w") as stream:
+        stream.write(f"yosys-abc -c '{script}'\n")
+        stream.flush()
+        try:
+            done = subprocess.run(["yosys-abc", "-c", script], cwd=work, stdout=stream, stderr=subprocess.STDOUT,
+                                  timeout=max(1, timeout - (time.time() - start)))
+        except subprocess.TimeoutExpired:
+            return name, "TIMEOUT", time.time() - start, f"no answer within {timeout} s"
+    with open(log) as stream:
+        text = stream.read()
+    if done.returncode == 0 and re.search(r"^Property proved", text, re.M):
+        return name, "PASS", time.time() - start, log
+    if re.search(r"was asserted in frame", text):
+        return name, "FAIL", time.time() - start, log
+    return name, "ERROR", time.time() - start, log
 
 
 def main():
