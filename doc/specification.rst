@@ -1361,10 +1361,12 @@ on M5.
      - strap lengths under the pads
      - 26 VDD and 24 VSS on M9
 
-The block is one flat level, so the whole limit is its own. Sign-off's IR analysis adds
-the full-load macro powers above to the fake macro views' own clock-pin power
-(1.345 pJ an edge, 79 mW in all at the workload's activity), so it runs at about
-140 mW where the full load that these figures give is about 61 mW (power and IR report).
+The block is one flat level, so the whole limit is its own. Sign-off adds the full-load
+macro powers above to the power that each macro's Liberty view states, and the kit's
+fake SRAM views carry 1.345 pJ on every clock edge (79 mW in all at the workload's
+activity). Sign-off therefore reads the SRAM views without their power groups
+(``make macro-views``), so that the figures above are the whole macro power of its
+power and IR analysis, about 61 mW in all with the standard cells.
 
 
 Clocking
@@ -1377,7 +1379,14 @@ small always-on group stays on the free clock ahead of the root gate. The tree b
 balances the ingress input gate, which is in that group, against the root gate's whole
 tree, so the tree stage moves that gate's clock up its buffer chain to the point that
 brings its registers nearest the registers' mean, and upsizes every clock buffer whose
-edge is over 45 ps at SS on placement estimates (the limit is 60 ps). The SRAM clock pins
+edge is over 45 ps at SS on placement estimates (the limit is 60 ps). A register whose
+clock pin still sees more than 38 ps gets a clock buffer of its own beside it, since a
+register left on a trunk net far from its driver reached 67 ps at TT (run r14). Before
+timing repair, every port register more than 20 ps from the registers' mean arrival at
+SS is moved in up to three steps: a late one gets its own buffer fed one tree level
+higher (and higher again), an early one a buffer of its own on its net. The limit is
+5% of the period (45.5 ps at ``gpu_clk``), and the ingress input registers on the
+always-on clock were 60 to 100 ps late before this step. The SRAM clock pins
 are taken off the tree and hung on the gated register tree with a target of 50 ps ahead
 of the registers. Their input paths have setup slack to spare and gain that much hold
 margin, which keeps hold buffers off the 1,864 macro inputs, and their read paths gain

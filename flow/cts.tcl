@@ -303,6 +303,36 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts "cts: $upsized clock buffers upsized for slew"
 
+# A register hung on a trunk net far from its driver keeps the trunk's slow
+# edge: u_tile_store.rec_slot_q on a net of eleven leaf buffers read 67 ps at
+# TT against the 60 ps limit of clock pins (run r14), although its driver was
+# already the largest buffer. Such a register gets a buffer of its own beside
+# it; buffer inputs are not register clock pins, and the buffer's edge is
+# sharp. 38 ps at SS on placement estimates leaves room for the routed wires.
+set sink_buffers 0
+set sink_master BUFx4f_ASAP7_75t_L
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= 38.0} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer_name "clock_sink_buffer_$sink_buffers"
+  insert_buffer -buffer_cell $sink_master -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $buffer_name -net_name "clock_sink_$sink_buffers"
+  [$iterm getNet] setSigType CLOCK
+  puts [format "cts: %s at %.1f ps gets %s" $name $slew $buffer_name]
+  incr sink_buffers
+}
+estimate_parasitics -placement
+puts "cts: $sink_buffers register clock pins buffered for slew"
+
 # The clock nets' routing rule is the route stage's.
 
 # the tree as built; timing repair follows the stitch, in its own stage

@@ -308,11 +308,18 @@ global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_cong
 
 # The detailed router takes up every net that has guides, wired or not, so
 # the nets that keep their wires lose their guides and only the changed nets
-# are routed.
+# are routed. With ECO_FULL_ROUTE set, every signal wire is taken off instead
+# and the whole block is routed again along its global routes: routing only
+# the changed nets ended with 64 to 519 markers in three attempts (r13, r14),
+# each at the seams between old and new wires.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
+  }
+  if {$full_route && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   if {[$net getWire] ne "NULL"} {
     $net clearGuides

@@ -52,10 +52,15 @@ report_slack route_global
 
 # timing repair on the global routes, then the moved cells rerouted; the slew
 # margin covers the extracted wires, which put 52 pins 5% over the 0.32 ns
-# limit at FF after a repair without one
-repair_design -slew_margin 15
+# limit at FF after a repair without one, and 9 pins up to 0.328 ns at SS
+# after a repair with a 15% margin (run r14), so extraction reads up to 20%
+# above the global-route estimate on long nets
+repair_design -slew_margin 25
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# The hold margin here is 3 ps wider than after the tree: with the stage's
+# own margin one shift path (scan_in[0] to a W FIFO word) missed by 0.8 ps
+# at FF after detailed routing and extraction (run r14).
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repaired.rpt

@@ -19,6 +19,185 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Port registers lie within 5% of the period of the registers' mean clock
+# arrival at every corner (sign-off's clocks check: 45.5 ps at gpu_clk). In
+# run r14, 6 of 246 were over at SS: a scan chain's last flop, which drives
+# scan_out, early on a gated leaf (61 ps), and the ingress input registers on
+# the free clock late (60 ps). Each port register more than 45% of that
+# limit off the mean at SS on placement estimates is moved before the
+# repairs, in up to three steps. A step is kept only where it brings the
+# register nearer the mean and its clock pin stays under 38 ps of slew (the
+# tree stage's bound).
+# The scan enable, the scan mode and the resets reach every register or a
+# synchronizer and make no port path.
+proc clock_pin_arrival {pin clock} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+  if {![dict exists $times $clock slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock slow]]
+}
+
+proc port_register_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {gpu_clk fabric_clk gpu_rst_n fabric_rst_n scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  foreach port [all_outputs] {
+    lappend outputs $port
+  }
+  set cells [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      dict set cells [$pin instance] 1
+    }
+  }
+  foreach cell [get_fanin -to $outputs -flat -only_cells] {
+    dict set cells $cell 1
+  }
+  set clock_pins {}
+  foreach cell [dict keys $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend clock_pins [get_full_name [$cell find_pin CLK]]
+  }
+  return $clock_pins
+}
+
+# A step gives a late register a clock buffer of its own beside it, fed one
+# level higher in the tree than its present driver, or moves the input of
+# its own buffer (from here or from the tree stage's slew pass) one level
+# higher again. An early register gets a buffer of its
+# own on its present net. Returns the undo command, or "" where the tree has
+# no level higher.
+proc upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc move_clock_pin {iterm late index} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$late && $driver ne "NULL" && [regexp {^clock_(port_trim|sink_buffer)_} [[$driver getInst] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set from [$input getNet]
+    set upper [upper_net $from]
+    if {$upper eq ""} {
+      return ""
+    }
+    $input disconnect
+    $input connect $upper
+    return [list apply {{input net} {$input disconnect; $input connect $net}} $input $from]
+  }
+  set feed $net
+  if {$late} {
+    set feed [upper_net $net]
+    if {$feed eq ""} {
+      return ""
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clock_port_trim_$index"]
+  set trim_net [odb::dbNet_create $block "clock_port_trim_$index"]
+  $trim_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $trim_net
+  $iterm disconnect
+  $iterm connect $trim_net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list apply {{iterm net buffer trim_net} {
+    $iterm disconnect; $iterm connect $net; odb::dbInst_destroy $buffer; odb::dbNet_destroy $trim_net
+  }} $iterm $net $buffer $trim_net]
+}
+
+# all registers of a round take their step together, with one estimate
+estimate_parasitics -placement
+set port_pins [port_register_pins]
+set means [dict create]
+set bounds [dict create]
+foreach clock {gpu_clk fabric_clk} {
+  dict set means $clock [mean_clock_arrival $clock slow]
+  dict set bounds $clock [expr {0.45 * 0.05 * [get_property [get_clocks $clock] period]}]
+}
+set first [dict create]
+set offsets [dict create]
+foreach pin $port_pins {
+  foreach clock {gpu_clk fabric_clk} {
+    set arrival [clock_pin_arrival $pin $clock]
+    if {$arrival ne ""} {
+      dict set offsets $pin [list $clock [expr {$arrival - [dict get $means $clock]}]]
+      dict set first $pin [lindex [dict get $offsets $pin] 1]
+    }
+  }
+}
+foreach clock {gpu_clk fabric_clk} {
+  set count [llength [lsearch -all -index 0 [dict values $offsets] $clock]]
+  puts [format "repair: %s, %d port registers, moved beyond %.1f ps" $clock $count [dict get $bounds $clock]]
+}
+set trim_index 0
+set active [dict keys $offsets]
+for {set round 0} {$round < 3} {incr round} {
+  set undos [dict create]
+  foreach pin $active {
+    lassign [dict get $offsets $pin] clock offset
+    if {abs($offset) <= [dict get $bounds $clock]} {
+      continue
+    }
+    set undo [move_clock_pin [sta::sta_to_db_pin [sta::find_pin $pin]] [expr {$offset > 0}] $trim_index]
+    incr trim_index
+    if {$undo ne ""} {
+      dict set undos $pin $undo
+    }
+  }
+  if {![dict size $undos]} {
+    break
+  }
+  estimate_parasitics -placement
+  set undone 0
+  set active {}
+  dict for {pin undo} $undos {
+    lassign [dict get $offsets $pin] clock offset
+    set arrival [clock_pin_arrival $pin $clock]
+    set slew [get_property [sta::find_pin $pin] slew_max]
+    if {$arrival eq "" || abs($arrival - [dict get $means $clock]) >= abs($offset) || $slew > 38.0} {
+      {*}$undo
+      incr undone
+    } else {
+      dict set offsets $pin [list $clock [expr {$arrival - [dict get $means $clock]}]]
+      lappend active $pin
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  puts "repair: round $round, [dict size $undos] port registers stepped, $undone of them undone"
+}
+set trimmed 0
+dict for {pin entry} $offsets {
+  lassign $entry clock offset
+  if {$offset != [dict get $first $pin]} {
+    puts [format "repair: %s moved from %.1f to %.1f ps off the mean" $pin [dict get $first $pin] $offset]
+    incr trimmed
+  } elseif {abs($offset) > [dict get $bounds $clock]} {
+    puts [format "repair: %s %.1f ps off the mean, not moved" $pin $offset]
+  }
+}
+puts "repair: $trimmed port registers moved on the tree"
+
 # The scan enable is left free here so that the shift paths into SI are
 # repaired with the functional ones. Its own paths are not timed, since each
 # sign-off mode holds it constant.
