@@ -19,17 +19,24 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The scan enable is left free here so that the shift paths into SI are
+# repaired with the functional ones. Its own paths are not timed, since each
+# sign-off mode holds it constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # Port registers lie within 5% of the period of the registers' mean clock
 # arrival at every corner (sign-off's clocks check: 45.5 ps at gpu_clk). In
 # run r14, 6 of 246 were over at SS: a scan chain's last flop, which drives
 # scan_out, early on a gated leaf (61 ps), and the ingress input registers on
-# the free clock late (60 ps). Each port register more than 45% of that
+# the free clock late (60 ps). The scan enable is free here, so the first
+# and last flop of each chain count too: sign-off times scan_in and scan_out
+# in the functional mode. Each port register more than 45% of that
 # limit off the mean at SS on placement estimates is moved before the
 # repairs, in up to three steps. A step is kept only where it brings the
 # register nearer the mean and its clock pin stays under 38 ps of slew (the
-# tree stage's bound).
-# The scan enable, the scan mode and the resets reach every register or a
-# synchronizer and make no port path.
+# tree stage's bound). The scan enable, the scan mode and the resets reach
+# every register or a synchronizer and make no port path.
 proc clock_pin_arrival {pin clock} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
@@ -197,12 +204,6 @@ dict for {pin entry} $offsets {
   }
 }
 puts "repair: $trimmed port registers moved on the tree"
-
-# The scan enable is left free here so that the shift paths into SI are
-# repaired with the functional ones. Its own paths are not timed, since each
-# sign-off mode holds it constant.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 
 estimate_parasitics -placement
 report_slack repair_before
