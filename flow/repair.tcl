@@ -117,7 +117,7 @@ proc move_clock_pin {iterm late index} {
     }
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clock_port_trim_$index"]
-  set trim_net [odb::dbNet_create $block "clock_port_trim_$index"]
+  set trim_net [odb::dbNet_create $block "clock_port_trim_net_$index"]
   $trim_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $trim_net
