@@ -60,6 +60,15 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # The hold margin here is 3 ps wider than after the tree: with the stage's
 # own margin one shift path (scan_in[0] to a W FIFO word) missed by 0.8 ps
 # at FF after detailed routing and extraction (run r14).
+# input paths with 25 ps of hold margin beyond the stage's own, as in the
+# repair stage
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {gpu_clk fabric_clk gpu_rst_n fabric_rst_n scan_en scan_mode}} {
+    lappend data_inputs $port
+  }
+}
+set_min_delay 25 -from $data_inputs
 repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}]
 global_route -start_incremental
 detailed_placement

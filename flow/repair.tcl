@@ -213,6 +213,19 @@ report_slack repair_before
 # thousands of shift paths that were met (r10).
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 set before [llength [$block getInsts]]
+# Input paths take 25 ps of hold margin beyond the stage's own, as a minimum
+# delay from the data inputs. Sign-off times input hold against the register
+# nearest the mean arrival in each mode and corner, and the first layout with
+# the port-register trim (0586df4) missed it by up to 16.4 ps at FF in the
+# shift mode on 62 input paths (rast_data, rast_valid, scan_in), all of which
+# this session's functional view read as met.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {gpu_clk fabric_clk gpu_rst_n fabric_rst_n scan_en scan_mode}} {
+    lappend data_inputs $port
+  }
+}
+set_min_delay 25 -from $data_inputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 
