@@ -11,11 +11,9 @@ fix and the test or run that covers it.
 
 Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected with
 ``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and sign-off's gatesim
-runs them on the synthesized and the final netlist (run r14). The two Murphi models are
-described in the specification (Protocol models).
-
-One finding is still open after its run: the IR sign-off of R9 (run r14). Its row
-says so.
+runs them on the synthesized and the final netlist (run r17). The two Murphi models are
+described in the specification (Protocol models). Every finding is closed by its test
+or run.
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +122,10 @@ says so.
        requirement states it.
      - Sign-off ``ir`` at 2.4% and the IR maps at 1.25 times full load with the bumps
        marked: 4.94% on VDD and 3.55% on VSS on the r13 layout, 3.27% and 2.67% after
-       the offset and pads (run r14), at sign-off's 139.7 mW, which adds the limits'
-       macro power to the fake macro views' own (power and IR report). At the limits'
-       61 mW the same bumps read 1.67% and 1.40%. Open.
+       the offset and pads (run r14), at 139.7 mW, which added the limits' macro power
+       to the fake macro views' own. With sign-off reading the macro views without
+       power, so that the limits' macro power is the whole (power and IR report), r17
+       reads 1.75% and 1.41% at 61.55 mW, and the maps 2.18% and 1.76% at 1.25 times.
    * - R10
      - A tile of 1 header and 64 blocks records in 67 cycles, and the next TILE_BEGIN
        waits for a slot. The wait falls on a configuration beat, so a figure that counted
@@ -333,4 +332,4 @@ says so.
      - low
      - Recounted from the synthesized netlist of the change and measured by sign-off's
        power check on the routed netlist.
-     - idle power run of the routed layout (run r14): 1.71 mW, 6.3% of full load.
+     - idle power run of the routed layout (run r17): 1.77 mW, 6.4% of full load.

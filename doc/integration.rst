@@ -9,8 +9,8 @@ and M9 carry only its power grid, which ends in supply pads on M9 for the chip's
 array. Port behaviour is specified in the Otley-VSR interface document, and the design
 in the Otley-VSR specification.
 
-The block is not yet signed off. The items still open are listed under `Open items`_,
-each with its figure, and the hand-off views are those of the routed layout of run r14.
+The block is signed off (run r17, layout of ac304d1), and the hand-off views are those
+of that routed layout. What the views leave out is listed under `Open items`_.
 
 
 Clocks and resets
@@ -462,7 +462,7 @@ Power and bumps
 
 The block has one supply, VDD at 0.70 V nominal, and its ground, VSS. Both are fed from
 an area array of VDD and VSS bumps on M9 at 50 um pitch, alternating like a checkerboard.
-Each bump lands on a pad of 16 um on the block's M9 straps, and the strap lengths under
+Each bump lands on a pad of 25 um on the block's M9 straps, and the strap lengths under
 the pads are the block's supply pins in the abstract. There are no other supply pins. M8
 is blocked over the whole block, and on M9 the straps between the pads are blocked, so no
 chip signal routes over the block.
@@ -594,9 +594,9 @@ Power at each run
 ~~~~~~~~~~~~~~~~~
 
 Power is measured by sign-off on the routed netlist with the activity of each testbench
-run, at the typical corner. The macros' views are typical-only, so their figures are
-estimates. Sign-off's macro figure is the views' own clock-pin power plus the fixed
-powers above.
+run, at the typical corner. Sign-off reads the SRAM views without their power groups, so
+its macro figure is the fixed powers above plus the switching of the nets that the
+macros drive. The macros' views are typical-only, so their figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -637,26 +637,18 @@ IR drop
      - VDD
      - VSS
      - Limit at this load
-   * - r14, sign-off ``ir`` on the routed layout
-     - 139.7 mW, sign-off's full load
-     - 3.27%
-     - 2.67%
+   * - r17, sign-off ``ir`` on the routed layout
+     - 61.55 mW, full load
+     - 1.75%
+     - 1.41%
      - 2.4%
-   * - r14, the same scaled for the maps
-     - 174.6 mW, 1.25 times that load
-     - 4.09%
-     - 3.34%
+   * - r17, the same scaled for the maps
+     - 76.9 mW, 1.25 times full load
+     - 2.18%
+     - 1.76%
      - 3%
-   * - r13 layout with these bumps, macros at the limits' power alone
-     - 61.3 mW
-     - 1.67%
-     - 1.40%
-     - 2.4%
 
-Sign-off adds the limits' full-load macro power to the fake macro views' own clock-pin
-power (79 mW in all), so its load is more than twice the full load that the limits
-state. The power and IR report gives the figures of both.
-
+The power and IR report gives the maps and the earlier figures with the kit's SRAM power.
 
 Scan and test modes
 -------------------
@@ -856,8 +848,7 @@ less slack than that in the models is to be timed flat, with the netlist and its
 Open items
 ----------
 
-Each item stands in the project's list of pending sign-off results with the figure below
-(the key in parentheses).
+Nothing is open under sign-off. The views leave out the items below.
 
 .. list-table::
    :header-rows: 1
@@ -865,24 +856,9 @@ Each item stands in the project's list of pending sign-off results with the figu
    * - Item
      - Figure
      - Effect on integration
-   * - setup of ``gpu_clk`` at SS (``slack``)
-     - -14.2 ps on 5 endpoints (replay gear word to the rank lookup counts)
-     - internal paths, none at a port
-   * - hold at FF, both modes (``slack``)
-     - -0.8 ps on one shift path, ``scan_in[0]`` to a W FIFO word
-     - the shift budget of ``scan_in[0]``
-   * - port-register clock skew and clock slew (``clocks``)
-     - 61.2 ps at SS against 45.5 ps (6 of 246 port registers); 67.1 ps of clock slew at
-       TT on 3 pins against 60 ps
-     - the port budgets count from the mean arrival, so up to 16 ps of them is used
-   * - signal slew (``electrical``)
-     - 0.328 ns on 9 pins of one internal net at SS against 0.32 ns
-     - none at a port
-   * - static IR drop (``ir``, ``ir_map``)
-     - 3.27% on VDD and 2.67% on VSS at sign-off's 139.7 mW against 2.4%; 4.09% and
-       3.34% at 1.25 times against 3%
-     - the chip's share of the drop; at the limits' own macro power the block reads
-       1.67% and 1.40%
+   * - hold at FF into a tag macro
+     - +1.0 ps, ``u_record.rec_wr_tag`` to a tag macro's data input
+     - the macros' views are typical-only, so the figure is an estimate
    * - capture mode
      - not timed as a mode of its own
      - ``scan_mode`` is held constant in both timed modes, so its own paths are in

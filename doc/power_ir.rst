@@ -1,7 +1,7 @@
 Otley-VSR power and IR report
 =============================
 
-Every figure here is sign-off's, measured on the routed layout of run r14 (5459db6)
+Every figure here is sign-off's, measured on the routed layout of run r17 (ac304d1)
 unless a row names another run. Power is the typical corner's, with the activity of the
 testbench run named and the extracted parasitics of the layout.
 
@@ -15,30 +15,35 @@ Power
      - standard cells
      - share of full load
      - limit
-     - macros (Liberty plus the locked figure)
+     - macros
      - clock network
    * - full load (``test=workload``)
-     - 27.17 mW
+     - 27.73 mW
      - 100%
      -
-     - 112.52 mW
-     - 8.24 mW
+     - 33.81 mW
+     - 8.47 mW
    * - replay only (``test=replay``)
-     - 9.28 mW
-     - 34.1%
+     - 9.51 mW
+     - 34.3%
      - 45%
-     - 112.07 mW
-     - 3.81 mW
+     - 33.60 mW
+     - 3.96 mW
    * - idle (``test=idle``)
-     - 1.71 mW
-     - 6.3%
+     - 1.77 mW
+     - 6.4%
      - 15%
-     - 36.98 mW
-     - 0.99 mW
+     - 33.60 mW
+     - 1.05 mW
 
-The macros have typical views only, so their figures, and the totals with them, are
-estimates. Of the 1.71 mW of standard-cell idle power, 0.99 mW is the clock network ahead of the root gates and in the always-on group, 0.60 mW the registers and 0.11 mW combinational logic. Sign-off read the activity of 100% of the 287,437 pins in the full-load run. No SRAM chip, read or write
-enable toggles in the idle run (28 enable pins of the 14 macros, ``scripts/idle_sram_enables.py``). The idle macro figure is mostly the 33.6 mW that sign-off adds to the macros whatever their activity.
+The macro column is the specification's full-load figure for each macro (33.6 mW in
+all), which sign-off adds whatever the macros' activity, plus the switching of the nets
+that they drive. The macros have typical views only, so their figures, and the totals
+with them, are estimates. Of the 1.77 mW of standard-cell idle power, 1.05 mW is the
+clock network ahead of the root gates and in the always-on group, 0.60 mW the registers
+and 0.12 mW combinational logic. Sign-off read the activity of 100% of the 292,361 pins
+in each run. No SRAM chip, read or write enable toggles in the idle run (28 enable pins
+of the 14 macros, ``scripts/idle_sram_enables.py``).
 
 The idle share was 19.0% on the r13 layout (5.24 of 27.52 mW), with 1.73 mW in flops on
 ungated clocks and 2.23 mW in the clock trunks ahead of the unit gates. The root clock
@@ -49,36 +54,39 @@ Static IR drop
 
 Sign-off's ``ir`` check analyses each rail at the power of its own ``power`` check, fed
 over the block's supply pins on M9, which are the strap lengths under the chip's 25 um
-bump pads. On the r14 layout it reads:
+bump pads. On the r17 layout it reads:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - at sign-off's 139.7 mW
+     - at full load, 61.55 mW
      - worst point
-     - at 1.25 times that load
+     - at 1.25 times full load
      - limit at full load
    * - VDD
-     - 3.27% (22.9 mV)
+     - 1.75% (12.2 mV)
      - ``clock_macro_buffer_11`` (101.9, 139.1 um), mid macro band
-     - 4.09% (28.6 mV)
+     - 2.18% (15.3 mV)
      - 2.4%
    * - VSS
-     - 2.67% (18.7 mV)
+     - 1.41% (9.9 mV)
      - ``clock_macro_buffer_9`` (148.4, 139.3 um)
-     - 3.34% (23.4 mV)
+     - 1.76% (12.3 mV)
      - 2.4%
+
+The limit at 1.25 times full load is 3%, which leaves 0.82 points on VDD and 1.24 on VSS.
 
 Power that sign-off analyses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off gives each instance its Liberty power with the workload's activity
 (``power/instances.tsv``) and adds ``power.macro_mw`` to every macro on top of it. The
-fakeram and fakeregfile views carry an internal energy of 1.345 pJ on each clock edge,
-which at the 909 ps clock alone is 5.93 mW for each 1R1W macro (two clock pins) and
-2.96 mW for each ID macro. The macros therefore enter the IR analysis at 2.7 to 3.4
-times the power that the requirements state for them:
+kit's fakeram and fakeregfile views carry an internal energy of 1.345 pJ on each clock
+edge, which at the 909 ps clock alone is 5.93 mW for each 1R1W macro (two clock pins)
+and 2.96 mW for each ID macro. With those views the macros entered the IR analysis at
+2.7 to 3.4 times the power that the specification states for them (r14, sign-off 1.6d
+reads the same on that layout):
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +117,14 @@ times the power that the requirements state for them:
      - 112.66 mW
      - 33.6 mW
 
-With the standard cells' 27.51 mW, sign-off's full load is 140.17 mW against 61.3 mW
-with the macros at the stated powers. To measure the second case with the tool itself,
-a copy of the sign-off configuration pointed ``[files]`` at a copy of the routed
-database and gave each macro a copy of its Liberty view without ``internal_power``
-groups and with zero leakage. The locked ``power.macro_mw`` then supplies the whole macro
-power. That run read ``power_mw`` 61.32 and ``macro_power_mw`` 33.80 (33.6 mW and
-0.20 mW of switching on the nets that the macros drive).
+With the standard cells' 27.51 mW, sign-off's full load was 140.17 mW against 61.3 mW
+with the macros at the stated powers. Sign-off now reads each SRAM view without its
+``internal_power`` groups and cell leakage, written at build time by
+``make macro-views`` from the kit's view with timing, pins and limits unchanged, so
+the locked ``power.macro_mw`` supplies the whole macro power. On the r13 layout that
+read ``power_mw`` 61.32 and ``macro_power_mw`` 33.80 (33.6 mW and 0.20 mW of switching
+on the nets that the macros drive), and on the r14 layout 60.99 mW with a drop of 1.90%
+on VDD and 1.40% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -236,20 +245,16 @@ and at 61.3 mW:
     drop/VDD pass 1.6707 % (at most 2.4), 11.7 mV at clock_macro_buffer_11 (101.898, 139.05)
     drop/VSS pass 1.397 % (at most 2.4), 9.78 mV at clock_macro_buffer_9 (148.446, 139.32)
 
-Remaining drop
-~~~~~~~~~~~~~~
+Where the drop arises
+~~~~~~~~~~~~~~~~~~~~
 
-With the macros at 8.6 mW each, the north band draws 103 mW over 148 x 34 um. The top
-row of bumps runs along the band, and in one row each rail has a bump only every
-100 um, so the north edge of the band midway between two bumps of a rail lies about 50 um
-from them. On VDD that point (x = 102 um, under a VSS bump) reads 3.04%, within 0.02 of
-the north-east corner macro, and on VSS the same point at x = 148 um reads 2.67%. Most
-of it is spreading in M8 and M9 (three quarters in run r07), whose straps are already the
-widest that the deck allows. Moving the
-band along the north edge changes where its ends lie but not the 100 um between a rail's
-bumps in the row that runs through it, so it cannot bring the mid-band points under 2.4%
-at 140.2 mW, and it was not tried. At the stated macro power the same layout has 0.73
-points of margin on VDD and 1.0 on VSS at full load.
+The worst points lie on the north edge of the macro band midway between two bumps of a
+rail, about 50 um from them, since in the bump row that runs through the band each rail
+has a bump only every 100 um. Most of the drop is spreading in M8 and M9 (three quarters
+in run r07), whose straps are already the widest that the deck allows. With the kit's
+SRAM power (8.6 mW a macro) the band drew 103 mW and those points read 3.04% on VDD and
+2.67% on VSS on the r13 layout; at the specification's macro power they read 1.75% and
+1.41% on r17.
 
 Bump offset for chip integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -141,6 +141,16 @@ first global route. Area is the placed design area including the 14 macros.
      - 0 (global route)
      - 0 router markers; sign-off drc passes
      - 16,428
+   * - :doc:`r17-signed-off`
+     - 8c58210
+     - gear-select copies, clock-pin slew buffers, port-register trim, input hold margin; whole sign-off run of a clean checkout, SIGNOFF PASS (sign-off ``slack``, extracted)
+     - 79,628 (without fillers)
+     - +21.2 / 0
+     - met
+     - +1.0 FF, +14.6 SS (3,927 and 759 hold buffers)
+     - 0 (global route)
+     - 0 router markers; sign-off drc passes
+     - 16,609
 
 Other records:
 

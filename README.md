@@ -13,75 +13,70 @@ and the port-level behaviour [doc/interface.rst](doc/interface.rst).
 
 ![routed block, PRIMS = 512, bumps named by rail](doc/figures/final.jpg)
 
-The picture is the routed block of run r14 (layout of 5459db6): the north band of
+The picture is the routed block of run r17 (layout of ac304d1): the north band of
 depth and tag macros, the ID macros in the south-west, the standard cells, and each
 bump of the chip's 50 um array named by its rail over its 25 um pad on the M9 straps;
 signal wires are not drawn. It is drawn by `make picture PICTURE_STAGE=final`.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. The design is **not signed off**: the whole sign-off
-run of a clean checkout (`make signoff`, run r14, layout of 5459db6, recorded in
-[runs/signoff.csv](runs/signoff.csv)) ends in
+The design is **signed off**. The whole sign-off run of a clean checkout (`make signoff`,
+run r17, layout of ac304d1 with RTL 8c58210, recorded in [runs/signoff.csv](runs/signoff.csv))
+ends in
 
-    SIGNOFF FAIL otley_vsr (not signed off): 23 passed; failed: slack, clocks; open: ir, electrical
+    SIGNOFF PASS otley_vsr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 and `signoff run signoff/otley_vsr.toml --release` on the same layout gives
-`SIGNOFF FAIL ... 24 passed; failed: ir, slack, clocks, electrical`, since a release
-allows no open item. Every
-figure below names its run; r14's are from the layout of 5459db6, whose RTL is 423ed85.
+`SIGNOFF PASS otley_vsr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. The lock check is not applicable only because that
+checkout lies outside the project's folder, where the lock is not found; in the
+project's own checkout it passes. Release 1.1 is the commit tagged `v1.1`. Release 1.0
+(`v1.0`, run r14) was not signed off. Every figure below names its run; r17's are from the
+layout of ac304d1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r14 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r17 |
 | acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline | bench |
-| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | **-14.2 ps**, 5 endpoints (replay gear word to the rank lookup counts) | sign-off `slack`, r14 |
-| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met | sign-off `slack`, r14 |
-| hold at SS and FF, both modes | slack at least 0 | **-0.8 ps** at FF on one shift path (`scan_in[0]` to a W FIFO word); met at SS | sign-off `slack`, r14 |
-| shift mode (10 ns) | setup and hold met | setup +6.19 ns; hold as above | sign-off `slack`, r14 |
-| port-register clock skew | 5% of the period (45.5 ps) | **61.2 ps** at SS, 6 of 246 port registers over | sign-off `clocks`, r14 |
-| clock slew | at most 60 ps | **67.1 ps** at TT on 3 pins | sign-off `clocks`, r14 |
-| signal slew | at most 0.32 ns | **0.328 ns** on 9 pins at SS | sign-off `electrical`, r14 |
-| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r14 |
-| outline | 3:2, die at most 30,332 um² | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²) | sign-off `goals`, r14 |
-| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r14 |
-| SLVT share | at most 25% of cells | 8.84% (6,860 of 77,564 cells) | `make layout-targets`, r14 |
-| idle standard-cell power | at most 15% of full load | **6.3%** (1.71 of 27.17 mW at TT; 19.0% in r13) | sign-off `power` on each run, r14 |
-| replay-only standard-cell power | at most 45% of full load | 34.1% (9.28 mW) | sign-off `power` on each run, r14 |
-| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r14 |
-| static IR drop | 3% at 1.25 times full load (2.4% at full load) | **3.27%** VDD and 2.67% VSS at sign-off's 139.7 mW; 1.67% and 1.40% at the limits' 61 mW (r13 layout, same bumps) | sign-off `ir`, r14 |
-| size | about 50,000 placed instances; sign-off limit 100,000 | 77,564 placed cells without fillers (2,926 hold buffers) | sign-off `size`, r14 |
-| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,163 to 2,170 flops, 2 fabric_clk chains of 1,376 and 1,378; all shift clean through the final netlist (4,403 cycles) | `scripts/scan_shift.py`, r14 |
-| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r14 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r14 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 | sign-off `mutants`, r14 |
+| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +21.2 ps | sign-off `slack`, r17 |
+| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met | sign-off `slack`, r17 |
+| hold at SS and FF, both modes | slack at least 0 | +1.0 ps at FF (into a tag macro's data input), +14.6 ps at SS | sign-off `slack`, r17 |
+| shift mode (10 ns) | setup and hold met | setup +6.15 ns; hold as above | sign-off `slack`, r17 |
+| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 18.8 ps and 31.3 ps at SS (19.4 and 36.5 ps at FF) | sign-off `clocks`, r17 |
+| clock slew | at most 60 ps at TT | 28.8 ps | sign-off `clocks`, r17 |
+| signal slew | at most 0.32 ns | 0.303 ns at SS | sign-off `electrical`, r17 |
+| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r17 |
+| outline | 3:2, die at most 30,332 um² | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²) | sign-off `goals`, r17 |
+| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r17 |
+| SLVT share | at most 25% of cells | 9.46% (7,529 of 79,628 standard cells) | `make layout-targets`, r17 |
+| idle standard-cell power | at most 15% of full load | 6.4% (1.77 of 27.73 mW at TT) | sign-off `power` on each run, r17 |
+| replay-only standard-cell power | at most 45% of full load | 34.3% (9.51 mW) | sign-off `power` on each run, r17 |
+| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r17 |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.75% VDD and 1.41% VSS at sign-off's 61.55 mW; 2.18% and 1.76% at 1.25 times | sign-off `ir`, `scripts/ir_map.py`, r17 |
+| size | about 50,000 placed instances; sign-off's bound 150,000 logic cells | 67,524 logic cells, buffers and ties aside (79,628 placed standard cells without fillers) | sign-off `size`, r17 |
+| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,171 to 2,179 flops, 2 fabric_clk chains of about 1,377; all shift clean through the final netlist (4,421 cycles) | `scripts/scan_shift.py`, r17 |
+| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r17 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r17 |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off `mutants`, r17 |
 
-Closed in r14: rtl, crossings, structure, power (its measurement runs), gatesim, equiv,
-size, placement, macros, grid, routing, drc, lvs, corners, parasitics, sdc, constrained,
-exceptions and goals under sign-off; the idle and replay-only power shares; the
-hand-off set and its read-back (`make handoff-check`).
+Closed in r17: every check of sign-off, with nothing on the pending list; the own
+checks above; the hand-off set and its read-back (`make handoff-check`). The figures of
+r17 came from one clean checkout of the commits named in
+[r17](runs/r17-signed-off.rst), which also gives the causes and fixes since r14.
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure; the record
-[r14](runs/r14-closure-pass.rst) gives causes and attempts):
-- gpu_clk setup -14.2 ps on the replay gear word's fan-out into the rank lookups, which
-  the repair margins took from -34.4 ps; register copies of the gear word per lookup
-  lane are the fix, not yet made. Hold -0.8 ps at FF on one shift path.
-- clocks: port-register skew 61.2 ps against 45.5 ps, and 67.1 ps of clock slew at TT
-  on one leaf, against 60 ps.
-- signal slew 0.328 ns on 9 pins of one long net, against 0.32 ns.
-- static IR drop: sign-off adds the locked full-load macro power to the fake macro
-  views' own clock-pin power, so it analyses 139.7 mW where the limits' full load is
-  about 61 mW (a `tool:` row). The IR maps at 1.25 times its load read 4.09% and 3.34%
-  against 3%.
-- the ECO stage (`make eco`) repairs on the routed database and routes only the changed
-  nets again, but its detailed route has not ended clean (64 and 519 markers in two
-  attempts), so no fix went through it.
-- the instance count, 55% above the plan's 50,000 at the smallest allowed `PRIMS`
+Left open, outside sign-off:
+- the ECO stage (`make eco`): routing only the changed nets never ended clean (three
+  attempts, r13 and r14); its fourth attempt took every wire off and routed the block
+  again along its global routes, which ended with 0 markers, but 35 pins then went over
+  the slew or load limit, so no fix has gone through it. The signed-off layout needed no
+  ECO, and the final stage does not read the ECO's database.
+- the instance count, well above the plan's 50,000 at the smallest allowed `PRIMS`
   (the plan's flop estimate was low; nothing was cut or padded, see r01).
-- five mutants survive in r14 (29 of 30 caught, 16 of 20 in control logic, above the
-  bars): the ID store's part-row flag, a forwarded tag bit and three busy terms of the
-  root gates, which change no port in any run. Their port miters (r15) did not finish,
-  so none is proved.
+- five mutants survive in sign-off's drawing (29 of 30 caught, 16 of 20 in control
+  logic, above the bars). None changes a port: two are caught by the root-gate bench in
+  `make check-cases`, which sign-off does not run, and three are proved at the ports of
+  their unit, two of them under input rules taken from the specification (r16).
+- the hold slack at FF is +1.0 ps, on a path into an SRAM whose timing view is
+  typical-only, so that figure is an estimate.
 
 The design is one flat level, so flat timing across a hierarchy does not arise. The
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
@@ -100,9 +95,11 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 |---|---|
 | `make ci` | the test command: generated cases up to date, lock, design, bench, coverage and mutants under `signoff`, the flow through placement with its constraint, macro, supply and floorplan checks, and `signoff run --early` on the placed database |
 | `make bench` | lock, design and bench only |
+| `make macro-views` | the SRAM timing views that sign-off reads, without their power groups, in `build/views/macros` |
 | `make place` | synthesis, floorplan, scan swap, taps, grid and placement into `build/flow/` |
 | `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, then the final database, netlist, SPEF and GDS |
 | `make ir` | static IR analysis of the placed design |
+| `make eco` | a timing and slew ECO on the routed database (`ECO_FULL_ROUTE=1` routes the whole block again along its global routes); the final stage does not read it |
 | `make signoff` | every stage to GDS in `build/flow`, the hand-off views, the whole sign-off run recorded in `runs/signoff.csv`, the own checks and the hand-off set in `build/handoff` (hours, outside CI) |
 | `make views` | timing models at the slow, typical and fast corners and the abstract LEF of the final layout |
 | `make handoff` | GDS, LEF, Liberty models of both modes at three corners, netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and the power and IR reports, gathered in `build/handoff` |
