@@ -123,21 +123,19 @@ in both modes.
      - ``gpu_clk`` mean arrival
      - ``fabric_clk`` mean arrival
    * - slow (SS, 0.63 V, 100 C)
-     - 390.5 ps
-     - 236.8 ps
+     - 499.9 ps
+     - 364.7 ps
    * - typical (TT)
-     - 287.8 ps
-     - 171.5 ps
+     - 358.3 ps
+     - 258.2 ps
    * - fast (FF)
-     - 230.3 ps
-     - 135.1 ps
+     - 278.7 ps
+     - 199.8 ps
 
 Sign-off's own form of the constraints counts from one register's arrival, with its OCV
 derate and the common-path credit of the clock tree. Read with the hand-off constraints,
-the routed netlist therefore gives port slacks that differ from sign-off's by up to the
-amounts below. At the gpu ports setup reads worse and hold better by that amount, and at
-the fabric ports both read better. At FF the worst port hold under sign-off's form is
--0.4 ps (``rast_data``), and 14.8 ps under the hand-off constraints.
+the routed netlist therefore gives port slacks that differ from those under the
+committed constraints by up to the amounts below (run r17, ``make handoff-check``).
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +144,14 @@ the fabric ports both read better. At FF the worst port hold under sign-off's fo
      - ``func``
      - ``shift``
    * - slow
-     - 28.0 ps
-     - 36.6 ps
+     - 37.2 ps
+     - 93.6 ps
    * - typical
-     - 19.9 ps
-     - 28.3 ps
+     - 25.8 ps
+     - 74.9 ps
    * - fast
-     - 15.3 ps
-     - 24.5 ps
+     - 19.6 ps
+     - 65.0 ps
 
 
 Pins
@@ -608,23 +606,23 @@ macros drive. The macros' views are typical-only, so their figures are estimates
      - Macros (sign-off)
      - Source
    * - full load (``test=workload``)
-     - 27.17 mW
+     - 27.73 mW
      - 100%
      -
-     - 112.52 mW
-     - r14, sign-off ``power_workload``
+     - 33.81 mW
+     - r17, sign-off ``power_workload``
    * - replay only (``test=replay``)
-     - 9.28 mW
-     - 34.1%
+     - 9.51 mW
+     - 34.3%
      - 45%
-     - 112.07 mW
-     - r14, sign-off ``power_replay``
+     - 33.60 mW
+     - r17, sign-off ``power_replay``
    * - idle (``test=idle``)
-     - 1.71 mW
-     - 6.3%
+     - 1.77 mW
+     - 6.4%
      - 15%
-     - 36.98 mW
-     - r14, sign-off ``power_idle``
+     - 33.60 mW
+     - r17, sign-off ``power_idle``
 
 IR drop
 ~~~~~~~
@@ -839,10 +837,11 @@ abstract with the layout, checks the pin edges, the supply pins against the bump
 blockages, and reads the GDS, the netlist against the scan chain description, and the
 report files. It fails when a view is missing or does not load, when the abstract
 differs from the layout, or when a port check of the netlist has no arc in the model.
-Under the top, every model reads each port check better than the netlist does, by 5.4 ps
-or more at SS, 3.7 ps at TT and 2.2 ps at FF, since the models carry no OCV derate, and
-by up to 263 ps on the reset bounds. A top path through a port of the block that has
-less slack than that in the models is to be timed flat, with the netlist and its SPEF.
+Under the top, the models read each port check from 3.3 ps worse to 386 ps better than
+the netlist at SS, from 0.9 to 293 ps better at TT and from 2.9 to 235 ps better at FF,
+since the models carry no OCV derate (run r17). A top path through a port of the block
+that has less slack than that in the models is to be timed flat, with the netlist and
+its SPEF.
 
 
 Open items

@@ -83,6 +83,36 @@ hold at FF from -4.3 to +2.5 ps, but 35 pins went over the slew or load limit (n
 before), so that database was not taken. The layout above needed no ECO, and the final
 stage does not read the ECO's database.
 
+Own checks and hand-off set
+---------------------------
+
+The same ``make signoff`` ran the project's own checks and the hand-off set on this
+layout. All passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 8 chains, final netlist
+     - pass, 4,421 shift cycles, 0 wrong bits
+   * - four-state after reset
+     - pass, 13 control outputs known
+   * - idle and replay-only power (sign-off's power check on each run)
+     - pass: full load 27.73 mW of standard cells, idle 1.77 mW (6.4%), replay only
+       9.51 mW (34.3%)
+   * - SRAM enables in idle
+     - pass, none of 28 toggles
+   * - SLVT share
+     - 9.46% (7,529 of 79,628 standard cells)
+   * - IR maps at 1.25 times full load
+     - pass, 2.18% on VDD and 1.76% on VSS
+   * - ``make handoff-check``
+     - pass: all 15,799 scan flops on the 8 described chains, the pin and pad tables of
+       the integration notes equal to the abstract, each model under a top within
+       3.3 ps worse to 386 ps better than the netlist with its SPEF at SS; each flat
+       session leaves 5 drivers without parasitics
+
 The sign-off run
 ----------------
 
