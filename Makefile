@@ -40,12 +40,12 @@ picture: build/flow/$(PICTURE_STAGE).odb
 	xvfb-run -a env BUILD_DIR=build/flow PICTURE_STAGE=$(PICTURE_STAGE) PICTURE=doc/figures/$(PICTURE_STAGE).jpg \
 	  openroad -no_init -exit flow/picture.tcl > build/flow/picture.log 2>&1
 
-# every stage to GDS in build/flow, the hand-off views, the whole sign-off
-# recorded in runs/signoff.csv, and the own checks; takes hours, outside CI
+# every stage to GDS in build/flow, the whole sign-off run recorded in
+# runs/signoff.csv, the own checks and the hand-off set; takes hours, outside CI
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff handoff
 signoff: macro-views
-	$(MAKE) final views FLOW_BUILD=build/flow
+	$(MAKE) final FLOW_BUILD=build/flow
 	@status=0; set -o pipefail; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run.log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -55,100 +55,170 @@ signoff: macro-views
 
 # The hand-off set: layout, abstract, netlist, parasitics, timing models and
 # stand-alone constraints of both modes at every corner, the scan chains, and
-# the power and IR reports of the sign-off runs. The functional models and the
-# abstract come from 'make views'. The kit has one set of extraction rules,
-# so one extraction serves every corner.
+# the power and IR reports and tables of the sign-off runs. The kit has one
+# set of extraction rules, so one extraction serves every corner.
 HANDOFF = build/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff
+# the layout handed off (.odb, .gds, .v and .spef) and its constraints
+HANDOFF_LAYOUT ?= $(FLOW_BUILD)/final
+HANDOFF_SDC_DIR ?= constraints
 SIGNOFF_OUT = build/signoff/otley_vsr
 HANDOFF_THREADS = 4
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_TOOL = openroad -threads $(HANDOFF_THREADS) -no_init -exit
+HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
-HANDOFF_REPORTS = power:$(SIGNOFF_OUT)/power ir:$(SIGNOFF_OUT)/ir \
-  $(foreach run,idle replay workload,power_$(run):$(POWER_RUNS)/power_$(run)/power)
-HANDOFF_FILES = otley_vsr.gds otley_vsr.lef otley_vsr.v scan_chains.txt reports/signoff_report.json \
-  $(foreach corner,$(HANDOFF_CORNERS),liberty/otley_vsr_$(corner).lib liberty/otley_vsr_shift_$(corner).lib \
+# OpenSTA passes no clock through a clock gate whose test enable is held at 1.
+# The hand-off sessions read the kit's sequential views with the condition
+# taken off the gates' clock arcs, so that shift times every register with
+# scan_en at 1, as sign-off does.
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+handoff_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIBERTY)/$(notdir $(lib:.gz=)),$(lib)))
+HANDOFF_SEQ_LIBS = $(sort $(foreach lib,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+HANDOFF_LIBS_CASE = case $$corner in slow) libs="$(call handoff_libs,$(SLOW_LIBS))";; \
+  typical) libs="$(call handoff_libs,$(TYPICAL_LIBS))";; fast) libs="$(call handoff_libs,$(FAST_LIBS))";; esac
+HANDOFF_MODEL = model=$$([ $$mode = func ] && echo otley_vsr_$$corner || echo otley_vsr_$${mode}_$$corner)
+# reports and tables handed off, each described in the integration notes
+HANDOFF_REPORTS = signoff_report.json \
+  $(foreach run,power power_idle power_replay power_workload,$(run)/instances.tsv) \
+  $(foreach net,VDD VSS,ir/$(net).log ir/$(net).voltage.csv ir/$(net).current.csv)
+HANDOFF_FILES = otley_vsr.gds otley_vsr.lef otley_vsr.v scan_chains.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,max min,liberty/otley_vsr_$(corner)_$(side).lib liberty/otley_vsr_shift_$(corner)_$(side).lib) \
     spef/otley_vsr_$(corner).spef $(foreach mode,$(HANDOFF_MODES),constraints/$(mode)_$(corner).sdc)) \
-  $(foreach report,$(HANDOFF_REPORTS),reports/$(firstword $(subst :, ,$(report))))
+  $(addprefix reports/,$(HANDOFF_REPORTS))
 .PHONY: handoff-check
 
+# The constraints and the model of each mode and corner are written in two
+# sessions side by side. Each model is then timed under a top against the
+# netlist, and what it reads more optimistic is folded into its arcs.
 handoff:
 	@status=0; \
-	for file in final.odb final.gds final.v final.spef views/otley_vsr.lef $(foreach corner,$(HANDOFF_CORNERS),views/otley_vsr_$(corner).lib); do \
-	  test -s $(FLOW_BUILD)/$$file || { echo "handoff: no $(FLOW_BUILD)/$$file (make final views)"; status=1; }; \
+	for file in $(addprefix $(HANDOFF_LAYOUT).,odb gds v spef); do \
+	  test -s $$file || { echo "handoff: no $$file (make final)"; status=1; }; \
 	done; \
 	exit $$status
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF)/liberty $(HANDOFF)/spef $(HANDOFF)/constraints $(HANDOFF)/reports $(HANDOFF_WORK)
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/otley_vsr.gds
-	cp $(FLOW_BUILD)/final.v $(HANDOFF)/otley_vsr.v
-	cp $(FLOW_BUILD)/views/otley_vsr.lef $(HANDOFF)/otley_vsr.lef
-	cp $(FLOW_BUILD)/final.spef $(HANDOFF)/spef/otley_vsr_$(firstword $(HANDOFF_CORNERS)).spef
+	mkdir -p $(HANDOFF)/liberty $(HANDOFF)/spef $(HANDOFF)/constraints $(HANDOFF)/reports \
+	  $(HANDOFF_WORK)/raw $(HANDOFF_WORK)/fold $(HANDOFF_LIBERTY)
+	@for lib in $(HANDOFF_SEQ_LIBS); do \
+	  out=$(HANDOFF_LIBERTY)/$$(basename $${lib%.gz}); \
+	  gzip -cdf $$lib | awk '/^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ {previous = $$0; next} {print; if (NF) previous = $$0}' > $$out || exit 1; \
+	  removed=$$(( $$(gzip -cdf $$lib | wc -l) - $$(wc -l < $$out) )); \
+	  [ $$removed -gt 0 ] || { echo "handoff: FAIL no clock-gate condition found in $$lib"; exit 1; }; \
+	  echo "handoff: $$(basename $$out) without the condition of $$removed clock-gate arcs"; \
+	done
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF)/otley_vsr.gds
+	cp $(HANDOFF_LAYOUT).v $(HANDOFF)/otley_vsr.v
+	cp $(HANDOFF_LAYOUT).spef $(HANDOFF)/spef/otley_vsr_$(firstword $(HANDOFF_CORNERS)).spef
 	for corner in $(wordlist 2,9,$(HANDOFF_CORNERS)); do \
 	  ln -f $(HANDOFF)/spef/otley_vsr_$(firstword $(HANDOFF_CORNERS)).spef $(HANDOFF)/spef/otley_vsr_$$corner.spef || exit 1; \
 	done
-	@for corner in $(HANDOFF_CORNERS); do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  echo "handoff: shift model at $$corner"; \
-	  env BUILD_DIR=$(FLOW_BUILD) VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_LIBS="$$libs" SDC=constraints/shift.sdc \
-	    $(HANDOFF_TOOL) flow/views.tcl -log $(HANDOFF_WORK)/views_shift_$$corner.log >/dev/null || exit 1; \
-	  cp $(FLOW_BUILD)/views/otley_vsr_$$corner.lib $(FLOW_BUILD)/views/otley_vsr_shift_$$corner.lib $(HANDOFF)/liberty/ || exit 1; \
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_LIBS_CASE); \
 	  for mode in $(HANDOFF_MODES); do \
-	    env BUILD_DIR=$(FLOW_BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" SDC=constraints/$$mode.sdc \
-	      HANDOFF_SDC=$(HANDOFF)/constraints/$${mode}_$$corner.sdc SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json PORT_SLACKS=$(HANDOFF_WORK)/committed_$${mode}_$$corner.tsv \
-	      $(HANDOFF_TOOL) flow/handoff_sdc.tcl -log $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log >/dev/null || exit 1; \
-	    grep '^handoff_sdc: .* \(arrival\|read\)' $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log | sed "s/^handoff_sdc:/handoff: $$mode/"; \
+	    $(HANDOFF_MODEL); \
+	    env BUILD_DIR=$(FLOW_BUILD) LAYOUT=$(HANDOFF_LAYOUT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(HANDOFF_WORK)/raw SDC=$(HANDOFF_SDC_DIR)/$$mode.sdc \
+	      $(HANDOFF_TOOL) flow/views.tcl -log $(HANDOFF_WORK)/views_$${mode}_$$corner.log >/dev/null & views=$$!; \
+	    env BUILD_DIR=$(FLOW_BUILD) LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" SDC=$(HANDOFF_SDC_DIR)/$$mode.sdc \
+	      HANDOFF_SDC=$(HANDOFF)/constraints/$${mode}_$$corner.sdc SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	      PORT_SLACKS=$(HANDOFF_WORK)/committed_$${mode}_$$corner.tsv \
+	      $(HANDOFF_TOOL) flow/handoff_sdc.tcl -log $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log >/dev/null || status=1; \
+	    wait $$views || status=1; \
+	    grep -h '^handoff_sdc: .* reference\|^Error\|^\[ERROR' $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log $(HANDOFF_WORK)/views_$${mode}_$$corner.log; \
+	    test -s $(HANDOFF_WORK)/raw/$$model.lib || { echo "handoff: FAIL no model $$model"; status=1; }; \
+	    test -s $(HANDOFF_WORK)/committed_$${mode}_$$corner.tsv || { echo "handoff: FAIL no $$mode constraints at $$corner"; status=1; }; \
+	    [ $$status = 0 ] || exit 1; \
 	  done; \
 	done
-	env BUILD_DIR=$(FLOW_BUILD) SCAN_DESCRIPTION=$(HANDOFF)/scan_chains.txt \
+	cp $(HANDOFF_WORK)/raw/otley_vsr.lef $(HANDOFF)/otley_vsr.lef
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_LIBS_CASE); \
+	  jobs=""; \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(HANDOFF_MODEL); \
+	    { env HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_WORK)/fold CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        $(HANDOFF_STA) flow/handoff_flat.tcl > $(HANDOFF_WORK)/fold/flat_$${mode}_$$corner.log 2>&1 && \
+	      env HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_WORK)/fold CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef MODEL_MAX=$(HANDOFF_WORK)/raw/$$model.lib MODEL_MIN=$(HANDOFF_WORK)/raw/$$model.lib \
+	        FOLD_MAX=$(HANDOFF)/liberty/$${model}_max.lib FOLD_MIN=$(HANDOFF)/liberty/$${model}_min.lib \
+	        COMMITTED=$(HANDOFF_WORK)/committed_$${mode}_$$corner.tsv \
+	        $(HANDOFF_TOOL) flow/handoff_top.tcl -log $(HANDOFF_WORK)/fold/top_$${mode}_$$corner.log >/dev/null; } & jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    grep -h '^handoff_top: .* fold\|^handoff_top: FAIL\|^Error\|^\[ERROR' $(HANDOFF_WORK)/fold/flat_$${mode}_$$corner.log $(HANDOFF_WORK)/fold/top_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+	env BUILD_DIR=$(FLOW_BUILD) LAYOUT=$(HANDOFF_LAYOUT) SCAN_DESCRIPTION=$(HANDOFF)/scan_chains.txt \
 	  $(HANDOFF_TOOL) flow/scan_description.tcl -log $(HANDOFF_WORK)/scan_description.log >/dev/null
 	@grep '^scan_description:' $(HANDOFF_WORK)/scan_description.log
 	@status=0; \
 	for report in $(HANDOFF_REPORTS); do \
-	  name=$${report%%:*}; folder=$${report#*:}; \
-	  if [ -d $$folder ] && [ -n "$$(ls -A $$folder)" ]; then cp -r $$folder $(HANDOFF)/reports/$$name; \
-	  else echo "handoff: FAIL no $$folder for reports/$$name"; status=1; fi; \
+	  case $$report in \
+	    signoff_report.json) source=$(SIGNOFF_OUT)/report.json;; \
+	    power_*) source=$(POWER_RUNS)/$${report%%/*}/power/$${report#*/};; \
+	    *) source=$(SIGNOFF_OUT)/$$report;; \
+	  esac; \
+	  mkdir -p $$(dirname $(HANDOFF)/reports/$$report); \
+	  cp $$source $(HANDOFF)/reports/$$report 2>/dev/null || { echo "handoff: FAIL no $$source for reports/$$report"; status=1; }; \
 	done; \
-	cp $(SIGNOFF_OUT)/report.json $(HANDOFF)/reports/signoff_report.json || status=1; \
 	find $(HANDOFF) -type f | sort | xargs du -h --apparent-size; \
 	exit $$status
 
 # Reads the hand-off set back as the top would: the abstract against the
 # layout, and each timing model under a top that instantiates the block,
 # timed with the hand-off constraints against the routed netlist and its
-# parasitics timed alike.
+# parasitics timed alike. A model may read a port check at most 2 ps more
+# optimistic than the netlist, and the hand-off constraints must give every
+# port check within 1 ps of the committed ones.
 handoff-check:
 	@mkdir -p $(HANDOFF_WORK)/check
+	@rm -f $(HANDOFF_WORK)/check/*.tsv
 	@status=0; \
 	for file in $(HANDOFF_FILES); do \
 	  test -s $(HANDOFF)/$$file || { echo "handoff-check: FAIL no $(HANDOFF)/$$file"; status=1; }; \
 	done; \
-	env HANDOFF=$(HANDOFF) BUILD_DIR=$(FLOW_BUILD) CHECK_DIR=$(HANDOFF_WORK)/check BUMPS=$(FLOW_BUILD)/bumps.txt \
+	for lib in $(call handoff_libs,$(HANDOFF_SEQ_LIBS)); do \
+	  test -s $$lib || { echo "handoff-check: FAIL no $$lib (make handoff)"; status=1; }; \
+	done; \
+	env HANDOFF=$(HANDOFF) BUILD_DIR=$(FLOW_BUILD) LAYOUT=$(HANDOFF_LAYOUT) CHECK_DIR=$(HANDOFF_WORK)/check BUMPS=$(FLOW_BUILD)/bumps.txt \
 	  $(HANDOFF_TOOL) flow/handoff_abstract.tcl -log $(HANDOFF_WORK)/check/abstract.log >/dev/null || status=1; \
 	grep -h '^handoff_abstract:' $(HANDOFF_WORK)/check/abstract.log; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  $(HANDOFF_LIBS_CASE); \
+	  jobs=""; \
 	  for mode in $(HANDOFF_MODES); do \
-	    model=$$([ $$mode = func ] && echo otley_vsr_$$corner || echo otley_vsr_$${mode}_$$corner); \
-	    env HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_WORK)/check CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
-	      sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_flat.tcl \
-	      > $(HANDOFF_WORK)/check/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -h '^handoff_flat:\|^Error' $(HANDOFF_WORK)/check/flat_$${mode}_$$corner.log; \
-	    env HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_WORK)/check CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
-	      TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef MODEL=$$model COMMITTED=$(HANDOFF_WORK)/committed_$${mode}_$$corner.tsv \
-	      $(HANDOFF_TOOL) flow/handoff_top.tcl -log $(HANDOFF_WORK)/check/top_$${mode}_$$corner.log >/dev/null || status=1; \
-	    grep -h '^handoff_top:\|^\[ERROR\|^Error' $(HANDOFF_WORK)/check/top_$${mode}_$$corner.log; \
+	    $(HANDOFF_MODEL); \
+	    { env HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_WORK)/check CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        $(HANDOFF_STA) flow/handoff_flat.tcl > $(HANDOFF_WORK)/check/flat_$${mode}_$$corner.log 2>&1 && \
+	      env HANDOFF=$(HANDOFF) CHECK_DIR=$(HANDOFF_WORK)/check CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef MODEL_MAX=$(HANDOFF)/liberty/$${model}_max.lib MODEL_MIN=$(HANDOFF)/liberty/$${model}_min.lib \
+	        COMMITTED=$(HANDOFF_WORK)/committed_$${mode}_$$corner.tsv \
+	        $(HANDOFF_TOOL) flow/handoff_top.tcl -log $(HANDOFF_WORK)/check/top_$${mode}_$$corner.log >/dev/null; } & jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || status=1; done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    grep -h '^handoff_flat:\|^handoff_top:\|^Error\|^\[ERROR' $(HANDOFF_WORK)/check/flat_$${mode}_$$corner.log $(HANDOFF_WORK)/check/top_$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	$(HANDOFF_PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --check $(HANDOFF_WORK)/check \
-	  --doc doc/integration.rst || status=1; \
+	  --doc doc/integration.rst --reports "$(HANDOFF_REPORTS)" --sessions "$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(mode)_$(corner)))" || status=1; \
 	exit $$status
 
 # Murphi models; run outside CI
 model:
 	$(MAKE) -C model/murphi
+
+# proofs that the gpu root gate's other terms cover the replay term; outside CI,
+# and any result other than a proof fails
+ROOT_GATE_BUILD ?= build/formal_root_gate
+.PHONY: root-gate-proof
+root-gate-proof:
+	$(PYTHON) formal/root_gate/run.py --build $(ROOT_GATE_BUILD)
 
 include flow/flow.mk
 
@@ -188,8 +258,11 @@ power-ratio: power-runs
 idle-sram-enables:
 	$(PYTHON) scripts/idle_sram_enables.py $(POWER_RUNS)/power_idle
 
+# SLVT share, and port-register skew against the specification's 5% of the period
+LAYOUT_SPEF ?= $(FLOW_BUILD)/final.spef
 layout-targets:
-	env LAYOUT_DB=$(LAYOUT_DB) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@mkdir -p $(OWN_BUILD)
+	env LAYOUT_DB=$(LAYOUT_DB) LAYOUT_SPEF=$(LAYOUT_SPEF) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  openroad -threads 2 -no_init -exit scripts/layout_targets.tcl -log $(OWN_BUILD)/layout_targets.log >/dev/null; \
 	  status=$$?; grep '^layout_targets:\|ERROR' $(OWN_BUILD)/layout_targets.log; exit $$status

@@ -315,10 +315,27 @@ or run.
      - The root-gate bench compares the output ports of a gated and a held-open run
        every cycle, and flags a unit gate enabled behind a closed root gate. A
        comparison of every register of the two runs was run once on the RTL (all 2,778
-       traced signals equal) but is not part of the bench. Removing the replay term
-       from the gpu root enable passed all twelve runs: either other terms cover it or
-       the bench has a gap there. Open.
-     - root-gate bench (``tests/test_root_gates.py``).
+       traced signals equal) but is not part of the bench. Removing the replay term from
+       the gpu root enable passes all twelve runs because the other terms cover it, so
+       the enable does not change. In every reachable state in which
+       ``u_replay.replay_busy`` is 1, ``u_ingress.ingress_busy``, ``gpu_root_wake`` or
+       the reset copy ``gpu_root_reset`` is 1 as well. Ingress marks a replay running
+       from its pop until ``replay_idle``, and a replay that has ended holds no request,
+       credit, beat or rank count. This is proved on ``vsr_ingress`` and ``vsr_replay``
+       below the root gate (``PRIMS`` = 512, functional mode). The reset controller's
+       outputs, the R FIFO and the other units are free inputs there, under two rules of
+       the specification (Resets). A gpu reset that begins while ``link_run`` is 1 lasts
+       until ``link_run`` has been 0, which is proved on ``vsr_reset_ctrl`` with the AR
+       and R FIFOs and the AXI4 manager. While the link runs, the R FIFO offers the gpu
+       side only beats of reads pushed since ``link_run`` last rose. That rule is not
+       proved on the RTL, because pdr gave no answer on the same four units in 1,800 s.
+     - ``make root-gate-proof`` (outside CI). ``replay_cover`` is proved by k-induction
+       of depth 4 on smtbmc z3 with helper invariants (142 s), ``reset_rule`` by abc pdr.
+       ``replay_reach`` reaches a normal replay end (step 142) and an aborted one, and
+       ``reset_reach`` the link running after power-up. With ``running_next`` taken out
+       of ``ingress_busy`` in a copy of the RTL, ``replay_cover`` fails, and a BMC of
+       its model breaks the property at step 4. With the gpu reset released at the end
+       of the request, ``reset_rule`` fails at step 72.
    * - G6
      - A busy term that never returns to 0 after traffic keeps the root gate open, and
        idle power returns to its old level after the first frame.

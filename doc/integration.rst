@@ -111,47 +111,62 @@ Every output except ``scan_out`` comes from a register.
      - at most one period of their own clock to the synchronizer, no hold check
      - as in ``func``
 
-The hand-off constraints carry the mean arrival measured on the routed layout, so that
-they read without the sign-off tools, and each input and output delay is written as the
-budget plus or minus that arrival against the clock's ideal edge. The arrival is the same
-in both modes.
+The committed constraints take each budget from the arrival of the port's clock at one
+register, the one nearest the mean arrival of all the clock's registers, which sign-off's
+``sdc.tcl`` chooses on the layout at run time. Because the constraints derate the clock
+tree by 5% either way, the timer reads that register's arrival late for every ``-max``
+delay and early for every ``-min`` delay. The hand-off constraints carry both arrivals of
+the same register as numbers, so that they read without the sign-off tools and give the
+committed port slacks. The register and its arrivals are the same in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``gpu_clk`` mean arrival
-     - ``fabric_clk`` mean arrival
+     - Clock
+     - Reference register
+     - Late
+     - Early
+     - Mean of all registers
    * - slow (SS, 0.63 V, 100 C)
+     - ``gpu_clk``
+     - ``u_w_fifo.g_entry[13].word[37]$_DFF_P_``
+     - 537.0 ps
+     - 462.7 ps
      - 499.9 ps
+   * - slow
+     - ``fabric_clk``
+     - ``u_r_fifo.g_entry[12].word[5]$_DFF_P_``
+     - 393.5 ps
+     - 335.9 ps
      - 364.7 ps
    * - typical (TT)
+     - ``gpu_clk``
+     - ``u_replay.spare_data[24]$_DFF_P_``
+     - 384.1 ps
+     - 332.6 ps
      - 358.3 ps
+   * - typical
+     - ``fabric_clk``
+     - ``u_r_fifo.g_entry[0].word[84]$_DFF_P_``
+     - 278.1 ps
+     - 238.3 ps
      - 258.2 ps
    * - fast (FF)
+     - ``gpu_clk``
+     - ``u_w_fifo.g_entry[7].word[96]$_DFF_P_``
+     - 298.2 ps
+     - 259.1 ps
      - 278.7 ps
+   * - fast
+     - ``fabric_clk``
+     - ``u_r_fifo.g_entry[2].word[56]$_DFF_P_``
+     - 214.5 ps
+     - 185.1 ps
      - 199.8 ps
 
-Sign-off's own form of the constraints counts from one register's arrival, with its OCV
-derate and the common-path credit of the clock tree. Read with the hand-off constraints,
-the routed netlist therefore gives port slacks that differ from those under the
-committed constraints by up to the amounts below (run r17, ``make handoff-check``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``func``
-     - ``shift``
-   * - slow
-     - 37.2 ps
-     - 93.6 ps
-   * - typical
-     - 25.8 ps
-     - 74.9 ps
-   * - fast
-     - 19.6 ps
-     - 65.0 ps
+The mean is sign-off's ``clock_arrival`` figure of run r17, and ``make handoff`` stops when
+its own measurement differs from it by more than 0.5 ps.
 
 
 Pins
@@ -784,7 +799,7 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the set in ``build/handoff`` from the final layout and the
-sign-off runs, after ``make final views``, and ``make handoff-check`` reads it back.
+sign-off runs, after ``make final``, and ``make handoff-check`` reads it back.
 
 .. list-table::
    :header-rows: 1
@@ -798,50 +813,399 @@ sign-off runs, after ``make final views``, and ``make handoff-check`` reads it b
        outline and on the M9 straps between the pads
    * - ``otley_vsr.v``
      - the routed netlist, with the scan flops and chains
-   * - ``liberty/otley_vsr_CORNER.lib``
-     - timing model of the functional mode at the slow, typical and fast corner
-   * - ``liberty/otley_vsr_shift_CORNER.lib``
-     - timing model of the shift mode at each corner
+   * - ``liberty/otley_vsr_CORNER_max.lib``, ``liberty/otley_vsr_CORNER_min.lib``
+     - timing model of the functional mode at the slow, typical and fast corner, in two
+       files that are read together, the first with ``read_liberty -max`` and the second
+       with ``-min``
+   * - ``liberty/otley_vsr_shift_CORNER_max.lib``, ``liberty/otley_vsr_shift_CORNER_min.lib``
+     - timing model of the shift mode at each corner, read alike
    * - ``spef/otley_vsr_CORNER.spef``
      - parasitics at each corner. The kit has one set of extraction rules, so the three
        files hold one extraction.
    * - ``constraints/MODE_CORNER.sdc``
-     - the block's constraints of ``func`` and ``shift`` at each corner, with the clock
-       arrivals resolved
+     - the block's constraints of ``func`` and ``shift`` at each corner, with the late and
+       early arrival of each reference register written as numbers (see `Port timing`_)
    * - ``scan_chains.txt``
      - the scan chain description
-   * - ``reports/power``, ``reports/power_idle``, ``reports/power_replay``,
-       ``reports/power_workload``
-     - sign-off's power measurement of the whole run and of each testbench run, with the
-       power of every instance
-   * - ``reports/ir``
-     - sign-off's static IR analysis of both rails
    * - ``reports/signoff_report.json``
-     - the verdict and figures of the sign-off run
+     - the verdict, the figures and every check with its items of the sign-off run
+   * - ``reports/power/instances.tsv``
+     - the power of every instance (internal, switching, leakage and total, in W) in
+       sign-off's power check, at the typical corner
+   * - ``reports/power_idle/instances.tsv``
+     - the same for the testbench's idle run
+   * - ``reports/power_replay/instances.tsv``
+     - the same for the replay-only run
+   * - ``reports/power_workload/instances.tsv``
+     - the same for the sustained workload, the full load
+   * - ``reports/ir/VDD.log``
+     - sign-off's static IR report of VDD: total power, worst and average voltage and
+       drop, and the largest current in the grid
+   * - ``reports/ir/VSS.log``
+     - the same for VSS
+   * - ``reports/ir/VDD.voltage.csv``
+     - the voltage at the VDD terminal of every instance, with its layer and position
+   * - ``reports/ir/VSS.voltage.csv``
+     - the same for VSS
+   * - ``reports/ir/VDD.current.csv``
+     - the current in every resistor of the VDD grid, between its two nodes
+   * - ``reports/ir/VSS.current.csv``
+     - the same for VSS
 
-Each timing model is written in an OpenROAD session of its own, with one corner loaded,
-from the routed database and its extraction. Its arcs count the clock tree inside the
-block. The tool writes them without the OCV derates and without the driving cells of the
-constraints, so the top applies its own derates and counts its own drivers once. The
-shift models are handed off as well, because the top times its scan connections in
-shift, and there the reset inputs reach the flops around their synchronizers. In the
-shift models ``scan_en`` is left free, since OpenSTA passes no clock through a clock gate
-whose test enable is held at 1. They therefore carry the arcs of both inputs of every
-scan multiplexer, which is the safe side at 10 ns, and the arcs of ``scan_en`` itself.
+Only these reports and tables are handed off. The scripts, constraints and views that
+sign-off wrote for its own runs stay in the sign-off folder.
 
-``make handoff-check`` loads the abstract and each model under a small top that wires
-every port of ``otley_vsr`` straight through, times it with the hand-off constraints of
-the same mode and corner, and compares each port's worst setup and hold slack with the
-routed netlist and its SPEF timed alike in OpenSTA. It also compares every pin of the
-abstract with the layout, checks the pin edges, the supply pins against the bumps and the
-blockages, and reads the GDS, the netlist against the scan chain description, and the
-report files. It fails when a view is missing or does not load, when the abstract
-differs from the layout, or when a port check of the netlist has no arc in the model.
-Under the top, the models read each port check from 3.3 ps worse to 386 ps better than
-the netlist at SS, from 0.9 to 293 ps better at TT and from 2.9 to 235 ps better at FF,
-since the models carry no OCV derate (run r17). A top path through a port of the block
-that has less slack than that in the models is to be timed flat, with the netlist and
-its SPEF.
+Each timing model is written by OpenSTA's ``write_timing_model`` in an OpenROAD session
+of its own, with one corner loaded, from the routed database, its extraction and the
+committed constraints of the mode. The session leaves out the driving cells of the
+constraints, so that the top counts its own drivers once. Shift is timed with
+``scan_en`` held at 1, as sign-off times it. OpenSTA passes no clock through a clock gate
+whose test enable is held at 1, so every hand-off session reads the kit's sequential views
+with the condition taken off the clock arcs of the ``ICGx*`` cells. A top that times the
+netlist in shift needs the same change.
+
+The tool's model leaves out what the block's flat timing counts in four ways. It writes
+the arcs without the derates of the constraints (5% OCV and 10% on the macros). It writes
+the clock-to-output arc of an output from the latest path alone and uses it for hold too,
+although several outputs are gated by a reset register whose path is far longer than
+that of the output's own register. It counts every input check from the clock's latency
+inside the block, also on the reset inputs, whose bound ignores clock latency. And the
+top's driving cell sees the pin's lumped capacitance, not the routed net. ``make handoff``
+therefore times each model under a small top against the netlist with its SPEF, both with
+the hand-off constraints of the same mode and corner, and moves the arcs of every port
+that the model reads more optimistic by the difference. An input's setup and hold checks
+grow. An output's clock-to-output arcs grow in the ``_max`` file and shrink in the
+``_min`` file, and OpenSTA takes the earliest arrival from the ``-min`` library. The
+models thus carry the block's derates, so the top must derate the block's instance by 1.0
+(``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on it), as the read-back
+does. A top that derates it as well is pessimistic by that derate. The folds are fitted
+at the constraints' own driving cell (``BUFx2_ASAP7_75t_R``) and load (5 fF). At other
+drivers and loads the arcs follow the tool's tables, which the read-back does not cover.
+The folds that ``make handoff`` wrote on the layout of run r17 at the slow corner in
+``func`` are below. Those of ``shift`` are within 0.1 ps of them, except on the reset
+inputs (386.0 ps on ``gpu_rst_n``). At the typical and fast corners the folds are smaller (293.0 and 234.2 ps
+on ``gpu_rst_n``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Largest setup fold
+     - Largest hold fold
+     - Median, setup and hold
+     - Main cause of the largest
+   * - ``rast_``
+     - 64.1 ps (``rast_ready``)
+     - 237.5 ps (``rast_ready``)
+     - 24.0 and 46.2 ps
+     - derates, and a hold arc from the latest path, which starts at
+       ``u_reset_ctrl.gpu_reset`` while the earliest starts at ``u_ingress.ready_q``
+   * - ``shd_``, ``sts_``
+     - 67.2 ps (``shd_valid``)
+     - 216.3 ps (``shd_valid``)
+     - 49.7 and 37.1 ps
+     - derates, and the latest path from ``u_reset_ctrl.gpu_reset`` in place of the
+       earliest from ``u_replay.shd_valid_q``
+   * - ``axi_``
+     - 46.9 ps (``axi_rready``)
+     - 126.7 ps (``axi_rready``)
+     - 36.6 and 35.1 ps
+     - derates, and the latest path from ``u_reset_ctrl.fabric_reset`` in place of the
+       earliest from ``u_axi_manager.rready``
+   * - ``scan_``
+     - 55.9 ps (``scan_out[5]``)
+     - 47.8 ps (``scan_in[4]``)
+     - 38.9 and 43.2 ps
+     - derates
+   * - ``gpu_rst_n``, ``fabric_rst_n``
+     - 385.3 ps (``gpu_rst_n``)
+     - no hold check
+     - 383.7 ps on ``fabric_rst_n``
+     - the clock latency that the model's setup arc subtracts, against a bound that
+       ignores it
+
+``make handoff-check`` loads the abstract and each model pair under a small top that
+wires every port of ``otley_vsr`` straight through, times it with the hand-off
+constraints of the same mode and corner, and compares each port's worst setup and hold
+slack with the routed netlist and its SPEF timed alike in OpenSTA. The committed
+constraints are timed on the database as sign-off times them, with the reference
+registers that ``sdc.tcl`` chooses, during ``make handoff``. The read-back fails when a
+model reads a port check more than 2 ps more optimistic than the netlist, when the
+hand-off constraints give a port check more than 1 ps away from the committed ones, or
+when a port check of the netlist has no arc in the model, and it names the worst port
+with its mode and corner. It also compares every pin of the abstract with the layout,
+checks the pin edges, the supply pins against the bumps and the blockages, and reads the
+GDS, the netlist against the scan chain description and every report file above. It
+fails on a missing view, on a report file that is not in the table above and on a listed
+one that is missing.
+
+The read-back of the same hand-off set (``make handoff-check`` on the layout of run r17)
+gave the differences below, in ps of slack. A positive model figure is optimism of the
+model, and the typical figure is the median over the interface's port checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Interface
+     - Port checks
+     - Model minus netlist, most optimistic
+     - Typical
+     - Most pessimistic
+     - Hand-off minus committed, largest
+   * - ``func``
+     - slow
+     - ``rast_``
+     - 254
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - slow
+     - ``shd_``, ``sts_``
+     - 206
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - slow
+     - ``axi_``
+     - 724
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - +0.1 ps
+   * - ``func``
+     - slow
+     - ``scan_``
+     - 32
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - slow
+     - ``gpu_rst_n``, ``fabric_rst_n``
+     - 2
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - typical
+     - ``rast_``
+     - 254
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - typical
+     - ``shd_``, ``sts_``
+     - 206
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - typical
+     - ``axi_``
+     - 724
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - typical
+     - ``scan_``
+     - 32
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - typical
+     - ``gpu_rst_n``, ``fabric_rst_n``
+     - 2
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - fast
+     - ``rast_``
+     - 254
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - fast
+     - ``shd_``, ``sts_``
+     - 206
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - -0.1 ps
+   * - ``func``
+     - fast
+     - ``axi_``
+     - 724
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - -0.1 ps
+   * - ``func``
+     - fast
+     - ``scan_``
+     - 32
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``func``
+     - fast
+     - ``gpu_rst_n``, ``fabric_rst_n``
+     - 2
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - slow
+     - ``rast_``
+     - 254
+     - 0.0 ps
+     - 0.0 ps
+     - -0.1 ps
+     - 0.0 ps
+   * - ``shift``
+     - slow
+     - ``shd_``, ``sts_``
+     - 206
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - +0.1 ps
+   * - ``shift``
+     - slow
+     - ``axi_``
+     - 724
+     - +0.1 ps
+     - 0.0 ps
+     - 0.0 ps
+     - +0.1 ps
+   * - ``shift``
+     - slow
+     - ``scan_``
+     - 32
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - slow
+     - ``gpu_rst_n``, ``fabric_rst_n``
+     - 2
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - typical
+     - ``rast_``
+     - 254
+     - 0.0 ps
+     - 0.0 ps
+     - -0.1 ps
+     - -0.1 ps
+   * - ``shift``
+     - typical
+     - ``shd_``, ``sts_``
+     - 206
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - typical
+     - ``axi_``
+     - 724
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - typical
+     - ``scan_``
+     - 32
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - +0.1 ps
+   * - ``shift``
+     - typical
+     - ``gpu_rst_n``, ``fabric_rst_n``
+     - 2
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - fast
+     - ``rast_``
+     - 254
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - fast
+     - ``shd_``, ``sts_``
+     - 206
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - fast
+     - ``axi_``
+     - 724
+     - +0.1 ps
+     - 0.0 ps
+     - 0.0 ps
+     - -0.1 ps
+   * - ``shift``
+     - fast
+     - ``scan_``
+     - 32
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - ``shift``
+     - fast
+     - ``gpu_rst_n``, ``fabric_rst_n``
+     - 2
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+Every port check of the tool's models read optimistic, so every one was folded, and no
+model reads a port check more than 0.1 ps pessimistic either. The pessimism that a top
+meets is its own derate, where it derates the block's instance.
+
+Each flat timing session finds five drivers without parasitics (``Found 5 unannotated
+drivers``). The inputs ``rast_data[119]``, ``rast_data[120]`` and ``rast_data[121]`` have
+no load in the routed netlist, since the ingress registers only bits 127 to 122 and 118
+to 0 of the stream, so their nets have no wire. The clock-tree buffers
+``clkbuf_1_0__f_gpu_clk`` and ``clkbuf_4_5_0_gpu_clk_regs`` drive nets that have no sink
+left in the routed netlist, so those nets have no wire either. None of the five lies on a
+timed path.
 
 
 Open items
@@ -860,5 +1224,13 @@ Nothing is open under sign-off. The views leave out the items below.
      - the macros' views are typical-only, so the figure is an estimate
    * - capture mode
      - not timed as a mode of its own
-     - ``scan_mode`` is held constant in both timed modes, so its own paths are in
-       neither model, and ``scan_en`` is timed only in the shift models
+     - ``scan_en`` and ``scan_mode`` are held constant in both timed modes, as sign-off
+       holds them, so their own paths are in neither model
+   * - model arcs away from the hand-off drivers and loads
+     - folds fitted at ``BUFx2_ASAP7_75t_R`` and 5 fF
+     - a top that drives or loads a port much harder should time that port flat, with the
+       netlist and its SPEF
+   * - ICG views for shift
+     - every ``ICGx*`` clock arc of the kit carries a ``when`` condition
+     - a top that times the netlist in shift must read the sequential views without that
+       condition, or the registers behind the clock gates lose their clock

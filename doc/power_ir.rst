@@ -279,7 +279,10 @@ column).
 
 .. image:: figures/ir_vss.png
 
-No own analysis stands beside sign-off's: the flow's ``analyze_power_grid`` on the
-routed database read 86% on both rails at 61 mW and at 4.1 W alike, which no grid
-gives, while on the placed database it agreed with sign-off (5.22% against 4.94% at
-about 140 mW). The cause was not found.
+The flow's own analysis, ``make ir``, solves both rails of the routed layout with the
+workload's activity (``make power-runs``), the SRAM views without power groups and each
+macro at its full-load power, fed over the same supply pins, and fails above 2.4% at
+full load. On r17 it reads 1.74% on VDD and 1.40% on VSS at 61.33 mW, beside sign-off's
+1.75% and 1.41% (run r18). With the kit's SRAM views it read 3.11% and 2.67%, near
+sign-off's figure with those views, so their clock-pin energy reaches the solver beside
+the macro power that the script sets.

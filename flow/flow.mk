@@ -45,7 +45,6 @@ STAGE_INPUTS_scan = $(FLOW_BUILD)/floorplan.odb flow/scan.tcl
 STAGE_INPUTS_taps = $(FLOW_BUILD)/scan.odb flow/taps.tcl
 STAGE_INPUTS_pdn = $(FLOW_BUILD)/taps.odb flow/pdn.tcl
 STAGE_INPUTS_place = $(FLOW_BUILD)/pdn.odb flow/place.tcl $(FLOW_SDC)
-STAGE_INPUTS_ir = $(FLOW_BUILD)/place.odb flow/ir.tcl $(FLOW_SDC)
 STAGE_INPUTS_cts = $(FLOW_BUILD)/place.odb flow/cts.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_stitch = $(FLOW_BUILD)/cts.odb flow/stitch.tcl $(FLOW_SDC)
 STAGE_INPUTS_repair = $(FLOW_BUILD)/stitch.odb flow/repair.tcl flow/slack.tcl $(FLOW_SDC)
@@ -82,7 +81,13 @@ STAGE_COMMAND_final = $(call STAGE_COMMAND_openroad,final) && \
 
 .PHONY: synth floorplan scan taps pdn place cts stitch repair groute route eco final ir flow-ci FORCE
 synth floorplan scan taps pdn place cts stitch repair groute route eco final: %: $(FLOW_BUILD)/%.odb
-ir: $(FLOW_BUILD)/ir.rpt
+# static IR drop of the routed layout at full load, from the workload's activity
+IR_ACTIVITY ?= $(POWER_RUNS)/power_workload/activity/activity.tcl
+IR_MACRO_VIEWS ?= build/views/macros
+IR_LIBS = $(filter-out $(MACRO_LIBS),$(TYPICAL_LIBS)) $(addprefix $(IR_MACRO_VIEWS)/,$(notdir $(MACRO_LIBS)))
+ir: $(FLOW_BUILD)/final.odb
+	@env IR_ACTIVITY=$(IR_ACTIVITY) IR_BUMPS=$(IR_BUMPS) IR_LIBS="$(IR_LIBS)" $(OPENROAD) flow/ir.tcl -log $(FLOW_BUILD)/ir.log >/dev/null; \
+	  status=$$?; grep '^ir:\|ERROR' $(FLOW_BUILD)/ir.log; exit $$status
 
 define run_stage
 @mkdir -p $(FLOW_BUILD)
@@ -100,9 +105,6 @@ endef
 $(FLOW_BUILD)/%.odb: $$(STAGE_INPUTS_$$*) FORCE
 	$(run_stage)
 
-$(FLOW_BUILD)/%.rpt: $$(STAGE_INPUTS_$$*) FORCE
-	$(run_stage)
-
 # CI: the flow through global placement and its checks
 flow-ci: $(FLOW_BUILD)/place.odb
 	@status=0; \
@@ -112,18 +114,3 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	grep '^ci:' $(FLOW_BUILD)/ci.log; \
 	exit $$status
 	ID_MACRO=$(ID_MACRO) python3 scripts/check_floorplan.py $(FLOW_BUILD)
-
-# hand-off views of the final layout: a timing model for each corner, each in
-# its own session, and the abstract
-VIEW_CORNERS = slow typical fast
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_typical = $(TYPICAL_LIBS)
-VIEW_LIBS_fast = $(FAST_LIBS)
-.PHONY: views
-views: $(FLOW_BUILD)/final.odb
-	@for corner in $(VIEW_CORNERS); do \
-	  case $$corner in slow) libs="$(VIEW_LIBS_slow)";; typical) libs="$(VIEW_LIBS_typical)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
-	  env VIEW_CORNER=$$corner VIEW_LIBS="$$libs" $(OPENROAD) flow/views.tcl -log $(FLOW_BUILD)/views_$$corner.log >/dev/null || exit 1; \
-	  test -s $(FLOW_BUILD)/views/otley_vsr_$$corner.lib || { echo "views: no $$corner model"; exit 1; }; \
-	done
-	@test -s $(FLOW_BUILD)/views/otley_vsr.lef || { echo "views: no abstract"; exit 1; }

@@ -1,7 +1,7 @@
 # The hand-off abstract against the final layout: every pin's shapes, the
 # edge and layer of each signal pin, the supply pins under the bumps and the
 # blockages.
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(LAYOUT).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

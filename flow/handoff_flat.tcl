@@ -9,11 +9,9 @@ read_verilog $::env(HANDOFF)/otley_vsr.v
 link_design otley_vsr
 read_spef $::env(HANDOFF)/spef/otley_vsr_$corner.spef
 read_sdc $::env(HANDOFF)/constraints/${mode}_$corner.sdc
-# as for the shift model, which is written with scan_en free (flow/views.tcl)
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-report_parasitic_annotation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+report_parasitic_annotation -report_unannotated
 
 source [file join [file dirname [info script]] port_slack.tcl]
 write_port_slacks $::env(CHECK_DIR)/flat_${mode}_$corner.tsv

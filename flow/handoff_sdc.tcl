@@ -1,24 +1,27 @@
-# The committed constraints take the mean clock arrival from sign-off's
-# sdc.tcl at run time. Their hand-off copy of one mode and corner carries it
-# as a number, measured here on the final layout.
-read_db $::env(BUILD_DIR)/final.odb
+# The committed constraints count each port budget from the clock arrival at
+# one register near the mean, which sign-off's sdc.tcl picks at run time. The
+# timer reads that arrival late for every -max delay and early for every -min
+# delay. The hand-off copy of one mode and corner writes both arrivals of the
+# register as numbers, measured here on the final layout timed as sign-off
+# times it.
+read_db $::env(LAYOUT).odb
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(LAYOUT).spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-
-# OpenSTA passes no clock through a clock gate whose test enable is held at 1,
-# so in shift the registers behind the gates would drop out of the mean.
-# Sign-off counts them, and scan_en is freed here to do the same.
-if {$::env(HANDOFF_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 set stream [open $::env(SDC)]
 set source_lines [split [read $stream] "\n"]
 close $stream
+
+set stream [open $::env(SIGNOFF_REPORT)]
+set report [read $stream]
+close $stream
+set corner [dict get {slow SS typical TT fast FF} $::env(HANDOFF_CORNER)]
 
 # Splits one command line into words at the outer level, keeping brackets,
 # braces and quotes whole.
@@ -60,41 +63,47 @@ proc command_words {line} {
   return $words
 }
 
-# arrivals named in the constraints
-set outside {}
+# reference registers named in the constraints
+set references {}
 foreach line $source_lines {
-  if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
-    set arrival [mean_clock_arrival $clock]
-    if {$arrival <= 0} {
-      error "handoff_sdc: $clock has no propagated arrival at its registers"
-    }
-    dict set outside $name [list $clock [regsub {_outside$} $name {}]_arrival $arrival]
-    puts [format "handoff_sdc: %s %s mean arrival %.1f ps" $::env(HANDOFF_CORNER) $clock $arrival]
-    if {[info exists ::env(SIGNOFF_REPORT)] && [file exists $::env(SIGNOFF_REPORT)]} {
-      set stream [open $::env(SIGNOFF_REPORT)]
-      set report [read $stream]
-      close $stream
-      set corner [dict get {slow SS typical TT fast FF} $::env(HANDOFF_CORNER)]
-      if {[regexp "\"clock_arrival_${clock}_$::env(HANDOFF_MODE)_${corner}_ns\": (\[0-9.e+-\]+)" $report -> signoff]} {
-        puts [format "handoff_sdc: %s %s sign-off's run read %.1f ps" $::env(HANDOFF_CORNER) $clock [expr {$signoff * 1000}]]
-      }
-    }
+  if {![regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
+    continue
   }
+  set words [at_mean_arrival $clock]
+  if {[lindex $words end-1] ne "-reference_pin"} {
+    error "handoff_sdc: $clock has no propagated arrival at its registers"
+  }
+  set pin [lindex $words end]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set mean [mean_clock_arrival $clock]
+  if {![regexp "\"clock_arrival_${clock}_$::env(HANDOFF_MODE)_${corner}_ns\": (\[0-9.e+-\]+)" $report -> signoff_mean]} {
+    error "handoff_sdc: $::env(SIGNOFF_REPORT) has no clock_arrival_${clock}_$::env(HANDOFF_MODE)_${corner}_ns"
+  }
+  set signoff_mean [expr {$signoff_mean * 1000}]
+  puts [format "handoff_sdc: %s %s %s reference %s, late %.1f ps, early %.1f ps, mean %.1f ps (sign-off's run %.1f ps)" \
+    $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER) $clock [get_full_name $pin] $late $early $mean $signoff_mean]
+  # a different mean means that this session does not time the clock tree as sign-off did
+  if {abs($mean - $signoff_mean) > 0.5} {
+    error "handoff_sdc: $clock mean arrival $mean ps against sign-off's $signoff_mean ps"
+  }
+  dict set references $name [list $clock [regsub {_outside$} $name {}] [get_full_name $pin] $late $early]
 }
-if {![dict size $outside]} {
+if {![dict size $references]} {
   error "handoff_sdc: $::env(SDC) resolves no clock arrival"
 }
 
-set lines [list "# $::env(HANDOFF_MODE) mode at the $::env(HANDOFF_CORNER) corner, with the mean clock arrivals of the final layout"]
+set lines [list "# $::env(HANDOFF_MODE) mode at the $::env(HANDOFF_CORNER) corner, with the clock arrivals of the final layout"]
 foreach line $source_lines {
   if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
-    lappend lines "# clocks are timed through the built tree, and port budgets count from" \
-      "# each clock's mean arrival at its registers (ps)" "set_propagated_clock \[all_clocks\]"
+    lappend lines "# Clocks are timed through the built tree. Port budgets count from the" \
+      "# arrival of the clock at one register near the mean, late for a -max" \
+      "# delay and early for a -min delay (ps)." "set_propagated_clock \[all_clocks\]"
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name]} {
-    lassign [dict get $outside $name] clock variable arrival
-    lappend lines [format "set %s %.1f" $variable $arrival]
+    lassign [dict get $references $name] clock prefix pin late early
+    lappend lines "# $clock at $pin" [format "set %s_late %.3f" $prefix $late] [format "set %s_early %.3f" $prefix $early]
     continue
   }
   if {![regexp {^\s*(set_input_delay|set_output_delay)\s} $line -> command]} {
@@ -105,7 +114,7 @@ foreach line $source_lines {
     continue
   }
 
-  # a port delay against an arrival: the delay takes the arrival as a number
+  # a port delay against a reference: the delay takes the arrival as a number
   set words [command_words $line]
   set index [lsearch -regexp $words {^\{\*\}\$\w+$}]
   if {$index < 0} {
@@ -113,22 +122,28 @@ foreach line $source_lines {
     continue
   }
   set name [string range [lindex $words $index] 4 end]
-  if {![dict exists $outside $name]} {
+  if {![dict exists $references $name]} {
     error "handoff_sdc: $name is no resolved arrival: $line"
   }
-  lassign [dict get $outside $name] clock variable
+  lassign [dict get $references $name] clock prefix
+  set side [expr {"-max" in $words ? "max" : "-min" in $words ? "min" : ""}]
+  if {$side eq ""} {
+    error "handoff_sdc: the delay needs -max or -min, since the two take different arrivals: $line"
+  }
+  set arrival [dict get {max late min early} $side]
   set value [lsearch -start [expr {$index + 1}] -not -regexp $words {^-(max|min|add_delay|rise|fall)$}]
   if {$value < 0} {
     error "handoff_sdc: no delay in: $line"
   }
   set delay [lindex $words $value]
   set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
+  set variable "\$${prefix}_$arrival"
   if {$delay eq "0"} {
-    set resolved [expr {$sign eq "+" ? "\$$variable" : "\[expr {-\$$variable}\]"}]
+    set resolved [expr {$sign eq "+" ? $variable : "\[expr {-$variable}\]"}]
   } elseif {[regexp {^\[expr \{(.*)\}\]$} $delay -> body]} {
-    set resolved "\[expr {$body $sign \$$variable}\]"
+    set resolved "\[expr {$body $sign $variable}\]"
   } else {
-    set resolved "\[expr {$delay $sign \$$variable}\]"
+    set resolved "\[expr {$delay $sign $variable}\]"
   }
   set words [lreplace $words $value $value $resolved]
   set words [lreplace $words $index $index -clock $clock]
@@ -142,7 +157,5 @@ close $stream
 puts "handoff_sdc: wrote $::env(HANDOFF_SDC)"
 
 # port slacks under the committed constraints, for the read-back to compare
-if {[info exists ::env(PORT_SLACKS)]} {
-  source [file join [file dirname [info script]] port_slack.tcl]
-  write_port_slacks $::env(PORT_SLACKS)
-}
+source [file join [file dirname [info script]] port_slack.tcl]
+write_port_slacks $::env(PORT_SLACKS)

@@ -1,7 +1,7 @@
 # Scan chains of the final layout, traced from the connectivity rather than
 # taken from the stitch stage, since repair adds buffers on the shift paths
 # after it.
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(LAYOUT).odb
 set block [ord::get_db_block]
 
 proc driver_of {net} {

@@ -1,39 +1,38 @@
 # Timing model of one corner and mode, in a session of its own, since with
 # several corners loaded the fast model takes the slow clock-to-output delays.
 # The abstract goes with the typical corner of the functional mode.
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(LAYOUT).odb
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(BUILD_DIR)/views"}]
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 set ::clock_tree_built 1
 set ::timing_views 1
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # The models are written without the SDC's driving cells, so that the top
 # counts its own drivers once. shift.sdc sets them unconditionally, so the
 # command is turned off for this session.
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
-read_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(LAYOUT).spef
 
-# OpenSTA passes no clock through a clock gate whose test enable is held at 1,
-# which leaves the shift model without the registers behind the gates.
-# scan_en is freed for the model, so that it carries the arcs of both
-# multiplexer inputs, the safe side at 10 ns, and those of scan_en itself.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
-file mkdir $::env(BUILD_DIR)/views
+# The tool writes the model without the derates, with the clock-to-output
+# delay of the latest path alone, and with every input check counted from the
+# clock's latency inside the block. make handoff folds what that leaves out
+# into the arcs after timing the model against the netlist.
+file mkdir $view_dir
 set model [expr {$mode eq "func" ? "otley_vsr_$corner" : "otley_vsr_${mode}_$corner"}]
-write_timing_model -library_name $model $::env(BUILD_DIR)/views/$model.lib
+write_timing_model -library_name $model $view_dir/$model.lib
 if {$corner ne "typical" || $mode ne "func"} {
   exit
 }
 
 # abstract
-set lef_path $::env(BUILD_DIR)/views/otley_vsr.lef
+set lef_path $view_dir/otley_vsr.lef
 write_abstract_lef -bloat_occupied_layers $lef_path.tool
 
 # The tool covers every occupied layer, implants and M9 included, with one

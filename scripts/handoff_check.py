@@ -2,9 +2,11 @@
 """Reads back the hand-off files that the OpenROAD sessions of make
 handoff-check do not: the GDS, the netlist against the scan chain
 description, the SPEF headers, the reports, and the pin map of the
-integration notes. Also gathers the sessions' port-timing summaries."""
+integration notes. Also gathers the sessions' port differences by
+interface."""
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -16,6 +18,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", required=True)
 parser.add_argument("--check", required=True, help="the sessions' output folder")
 parser.add_argument("--doc", required=True, help="the integration notes")
+parser.add_argument("--reports", required=True, help="the report files handed off, under reports/")
+parser.add_argument("--sessions", required=True, help="MODE_CORNER of every timing session")
 args = parser.parse_args()
 
 failures = []
@@ -119,35 +123,89 @@ for sdc in sorted(glob.glob(path("constraints/*.sdc"))):
         if word in body:
             fail(f"{sdc} still needs {word}")
 
-# reports
-for name in ("power", "power_idle", "power_replay", "power_workload"):
-    log = path(f"reports/{name}/power.log")
-    table = path(f"reports/{name}/instances.tsv")
-    if not os.path.exists(table) or not os.path.exists(log):
-        fail(f"reports/{name}: no instances.tsv or power.log")
+# reports and tables: exactly the listed files, each with its content
+reports = args.reports.split()
+found = sorted(os.path.relpath(os.path.join(folder, name), path("reports"))
+               for folder, _, names in os.walk(path("reports")) for name in names)
+for name in sorted(set(found) - set(reports)):
+    fail(f"reports/{name} is not on the list of hand-off reports")
+for name in reports:
+    report = path(f"reports/{name}")
+    if not os.path.isfile(report) or not os.path.getsize(report):
+        fail(f"reports/{name}: missing or empty")
         continue
-    with open(log) as stream:
-        finished = stream.read().rstrip().endswith("SCRIPT FINISHED")
-    with open(table) as stream:
-        rows = sum(1 for _ in stream) - 1
-    if not finished or rows <= 0:
-        fail(f"reports/{name}: power run unfinished or empty")
+    with open(report) as stream:
+        text = stream.read()
+    if name.endswith("instances.tsv"):
+        rows = text.splitlines()
+        if rows[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"] or len(rows) < 2:
+            fail(f"reports/{name}: not a table of instance power")
+            continue
+        total = sum(float(row.split("\t")[5]) for row in rows[1:])
+        note(f"reports/{name}: {len(rows) - 1} instances, {total * 1e3:.2f} mW in all")
+    elif name.endswith(".voltage.csv") or name.endswith(".current.csv"):
+        rows = text.count("\n") - 1
+        if not text.startswith(("Instance,Terminal,Layer", "Node0 Layer")) or rows <= 0:
+            fail(f"reports/{name}: not a table of the IR analysis")
+        else:
+            note(f"reports/{name}: {rows} rows")
+    elif name.endswith(".log"):
+        drop = re.search(r"Percentage drop\s*:\s*([0-9.]+) %", text)
+        if not drop or "SCRIPT FINISHED" not in text:
+            fail(f"reports/{name}: no finished IR report")
+        else:
+            note(f"reports/{name}: worst drop {drop.group(1)}%")
+    elif name.endswith(".json"):
+        verdict = json.loads(text).get("verdict")
+        note(f"reports/{name}: verdict {verdict}")
     else:
-        note(f"reports/{name}: {rows} instances")
-voltages = glob.glob(path("reports/ir/*.csv"))
-if not voltages:
-    fail("reports/ir: no voltage files")
-else:
-    note(f"reports/ir: {len(voltages)} tables")
+        fail(f"reports/{name}: no reader for this kind of file")
+with open(args.doc) as stream:
+    listed = set(re.findall(r"``reports/([^`]+)``", stream.read()))
+for name in sorted(set(reports) - listed):
+    fail(f"reports/{name} is handed off but has no line in {args.doc}")
+for name in sorted(listed - set(reports)):
+    fail(f"reports/{name} is described in {args.doc} but not handed off")
 
 # the OpenROAD sessions' records
-summaries = sorted(glob.glob(os.path.join(args.check, "summary_*.txt")))
-if len(summaries) != 6:
-    fail(f"{len(summaries)} of 6 mode and corner sessions left a port-timing summary in {args.check}")
+sessions = args.sessions.split()
 for log in sorted(glob.glob(os.path.join(args.check, "flat_*.log"))):
     with open(log) as stream:
-        annotation = [line.strip() for line in stream if "unannotated" in line.lower()]
-    note(f"{os.path.basename(log)}: {annotation[0] if annotation else 'no annotation report'}")
+        text = stream.read()
+    found = re.search(r"Found (\d+) unannotated drivers\.\n((?:\s+\S+\n)*)", text)
+    if not found:
+        fail(f"{os.path.basename(log)}: no annotation report")
+    else:
+        drivers = found.group(2).split()
+        note(f"{os.path.basename(log)}: {found.group(1)} unannotated drivers {' '.join(drivers)}")
+
+# worst differences by mode, corner and interface
+table = []
+for session in sessions:
+    differences = os.path.join(args.check, f"differences_{session}.tsv")
+    if not os.path.exists(differences):
+        fail(f"{session}: no port differences in {args.check}")
+        continue
+    by_interface = {}
+    with open(differences) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        for line in stream:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            entry = by_interface.setdefault(row["interface"], {"model": [], "sdc": []})
+            if row["model_minus_flat"] != "none":
+                entry["model"].append(float(row["model_minus_flat"]))
+            if row["flat_minus_committed"] != "none":
+                entry["sdc"].append(float(row["flat_minus_committed"]))
+    mode, corner = session.split("_")
+    for interface, entry in sorted(by_interface.items()):
+        model = sorted(entry["model"])
+        sdc = sorted(entry["sdc"], key=abs)
+        table.append((mode, corner, interface, len(model),
+                      f"{model[-1]:.1f}" if model else "none", f"{model[len(model) // 2]:.1f}" if model else "none",
+                      f"{model[0]:.1f}" if model else "none", f"{sdc[-1]:.1f}" if sdc else "none"))
+note("mode corner interface checks model-minus-flat(most optimistic typical most pessimistic) flat-minus-committed(largest), ps")
+for row in table:
+    note(" ".join(str(field) for field in row))
 problems = os.path.join(args.check, "lef_problems.txt")
 if not os.path.exists(problems):
     fail("the abstract was not compared with the layout")
@@ -166,11 +224,7 @@ for label, table in (("pin map", pin_table), ("supply pad", pad_table)):
 
 with open(os.path.join(args.check, "record.txt"), "w") as stream:
     stream.write("\n".join(lines) + "\n")
-    for summary in summaries:
-        stream.write(f"\n{os.path.basename(summary)}\n")
-        with open(summary) as source:
-            stream.write(source.read())
 if failures:
     print(f"handoff_check: FAIL {len(failures)} problems")
     sys.exit(1)
-print("handoff_check: pass")
+print("handoff_check: pass (files, reports and pin map)")
