@@ -36,21 +36,31 @@ macro-views:
 
 # the README's picture of the block at a stage of the flow
 PICTURE_STAGE ?= place
-picture: build/flow/$(PICTURE_STAGE).odb
-	xvfb-run -a env BUILD_DIR=build/flow PICTURE_STAGE=$(PICTURE_STAGE) PICTURE=doc/figures/$(PICTURE_STAGE).jpg \
+PICTURE_DB ?= build/flow/$(PICTURE_STAGE).odb
+picture: $(PICTURE_DB)
+	xvfb-run -a env BUILD_DIR=build/flow PICTURE_DB=$(PICTURE_DB) PICTURE=doc/figures/$(PICTURE_STAGE).jpg \
 	  openroad -no_init -exit flow/picture.tcl > build/flow/picture.log 2>&1
 
-# every stage to GDS in build/flow, the whole sign-off run recorded in
-# runs/signoff.csv, the own checks and the hand-off set; takes hours, outside CI
+# The release layout to GDS in build/flow and its whole sign-off run, then the
+# SRAM-margin ECO on that database and the ECO's whole sign-off run, both
+# recorded in runs/signoff.csv. The own checks and the hand-off set come from
+# the ECO's layout. Takes hours, outside CI.
 SIGNOFF_JOBS ?= 8
+ECO_CONFIG := signoff/otley_vsr_eco.toml
+ECO_OWN = CONFIG=$(ECO_CONFIG) FINAL_NETLIST=$(ECO_BUILD)/eco.v LAYOUT_DB=$(ECO_BUILD)/eco.odb \
+  LAYOUT_SPEF=$(ECO_BUILD)/eco.spef OWN_BUILD=$(ECO_BUILD)/own POWER_RUNS=build/signoff/eco \
+  IR_FOLDER=build/signoff/otley_vsr_eco/ir
+ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_BUILD)/eco HANDOFF_SDC_DIR=$(ECO_BUILD)/constraints HANDOFF_WORK=$(ECO_BUILD)/handoff \
+  SIGNOFF_OUT=build/signoff/otley_vsr_eco POWER_RUNS=build/signoff/eco
 .PHONY: signoff handoff
 signoff: macro-views
-	$(MAKE) final FLOW_BUILD=build/flow
+	$(MAKE) final eco FLOW_BUILD=build/flow
 	@status=0; set -o pipefail; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run.log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_eco_run.log || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF) || status=1; \
 	exit $$status
 
 # The hand-off set: layout, abstract, netlist, parasitics, timing models and

@@ -6,8 +6,9 @@ plan, and the plan was fixed before the RTL. Findings R1 to R13 come from that r
 A second review of the plan added the cases C1 to C6. Rows M1 to M3 are counterexamples
 of the protocol models that changed the design beyond those cases. The change of the
 clocking for idle power (root clock gates, specification, Root clock gates) was reviewed
-in the same way before it was built, and its findings are G1 to G7. Each row gives the
-fix and the test or run that covers it.
+in the same way before it was built, and its findings are G1 to G7. A reading of the
+hand-off set, scripts and records of release 1.1 found H1 to H5, and the SRAM views'
+flat check values gave E1. Each row gives the fix and the test or run that covers it.
 
 Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected with
 ``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and sign-off's gatesim
@@ -350,3 +351,59 @@ or run.
      - Recounted from the synthesized netlist of the change and measured by sign-off's
        power check on the routed netlist.
      - idle power run of the routed layout (run r17): 1.77 mW, 6.4% of full load.
+   * - H1
+     - A top that times the block with its Liberty models reads every port check 1 to
+       386 ps more optimistic than the routed netlist timed alike (SS, run r17), so it can
+       sign off a path that fails flat. The tool's models drop the derates, take hold
+       from the latest clock-to-output path, and subtract the clock latency on the reset
+       bound.
+     - high
+     - ``make handoff`` times each model against the netlist under a small top and folds
+       every optimistic difference into a ``-max``/``-min`` Liberty pair (integration
+       notes, Hand-off views). The folds are fitted at the constraints' driving cell and
+       load only.
+     - ``make handoff-check`` fails beyond 2 ps of optimism; it failed on the r17 model
+       (385.3 ps at ``gpu_rst_n``) and passes within 0.1 ps on the new set (runs r19 and
+       r20).
+   * - H2
+     - The hand-off SDCs time the layout up to 37.2 ps (func) and 93.6 ps (shift) away
+       from the committed constraints, because they carry the mean arrival where the
+       timer reads the reference register late for ``-max`` and early for ``-min``, and
+       the shift session passed no clock through the clock gates.
+     - high
+     - The hand-off SDCs carry both arrivals of the reference register, and shift is
+       timed with clock-gate views that pass the clock with ``scan_en`` at 1.
+     - ``make handoff-check`` fails beyond 1 ps; it failed on the r17 SDC (-37.2 ps at
+       ``sts_idle``) and passes within 0.1 ps (runs r19 and r20).
+   * - H3
+     - The flow's repair sessions read input hold as met where sign-off read up to
+       -16.4 ps on 62 paths (layout of 0586df4), because ``at_mean_arrival`` picks its
+       reference register when the SDC is read, and the flow reads it before the
+       parasitics.
+     - medium
+     - The release keeps 25 ps of hold margin on the input paths. The next layout change
+       reads the SDC after the parasitics.
+     - run r18 (three paths side by side in both views).
+   * - H4
+     - ``make ir`` on a routed database read 86% whatever the load, and
+       ``make layout-targets`` printed a port skew of 99.4 and 311.2 ps that nobody
+       judged, against sign-off's 18.8 and 31.3 ps.
+     - low
+     - ``make ir`` analyses the routed layout with the workload's activity and fails
+       above 2.4%. ``make layout-targets`` measures the port registers as the
+       specification defines them, against the mean, and fails beyond 5% of the period.
+     - run r18 (each check on the r17 layout and failing on a bad input).
+   * - H5
+     - The gpu root enable's replay term was not covered by any run (G5).
+     - medium
+     - Proved redundant on the RTL (G5).
+     - ``make root-gate-proof``.
+   * - E1
+     - The SRAM views give every input check as a flat 50 ps at any corner, and the
+       worst hold of release 1.1 was +1.0 ps into a tag macro. A slow-corner or fast-corner
+       check a few picoseconds larger would fail in silicon unseen.
+     - medium
+     - Every SRAM input check carries 10% of its constraint (5 ps) as a check derate
+       (specification, Memories). The 9 data inputs that missed it were mended by an ECO
+       on the release database (specification, ECO).
+     - sign-off of the ECO configuration (run r20): hold +0.001 ps with the margin at FF.

@@ -9,8 +9,10 @@ and M9 carry only its power grid, which ends in supply pads on M9 for the chip's
 array. Port behaviour is specified in the Otley-VSR interface document, and the design
 in the Otley-VSR specification.
 
-The block is signed off (run r17, layout of ac304d1), and the hand-off views are those
-of that routed layout. What the views leave out is listed under `Open items`_.
+The block is signed off at release 1.3 (run r20): the layout of ac304d1 with the ECO that
+gives every SRAM input check a margin (`Macros`_). The hand-off views are those of the
+ECO's routed layout, and its constraints are each mode's committed constraints with
+``eco/sram_margin.sdc`` added. What the views leave out is listed under `Open items`_.
 
 
 Clocks and resets
@@ -767,6 +769,14 @@ The block contains 14 SRAM macros. Their Liberty views are typical-only, so ever
 and power figure that rests on them is an estimate and carries a 10% derate, and the
 kit's macros have no layout, so they are empty cells in the GDS.
 
+Every setup and hold check at an SRAM input (data, address, write mask, read and write
+enables, in both modes and at every corner) also carries a margin of 10% of its view's
+constraint, 5 ps of the flat 50 ps, set as a check derate in ``eco/sram_margin.sdc``.
+The margin holds from the ECO on the release database onwards, and the hand-off
+constraints carry it. A top that times the block flat must read that file with the
+block's constraints, or it will time the SRAM inputs 5 ps more optimistically than
+sign-off did.
+
 .. list-table::
    :header-rows: 1
 
@@ -1219,8 +1229,9 @@ Nothing is open under sign-off. The views leave out the items below.
    * - Item
      - Figure
      - Effect on integration
-   * - hold at FF into a tag macro
-     - +1.0 ps, ``u_record.rec_wr_tag`` to a tag macro's data input
+   * - hold at FF into a depth macro
+     - +0.001 ps with the SRAM margin (5.0 ps against the view's own check),
+       ``u_record.rec_wr_depth[148]`` to a data input of ``g_depth[2]``
      - the macros' views are typical-only, so the figure is an estimate
    * - capture mode
      - not timed as a mode of its own

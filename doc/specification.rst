@@ -1050,6 +1050,15 @@ The single-port macro's read data change only on a read and hold otherwise. Writ
 the row (or the masked bits of a 1R1W row). The fakeram Liberty views are typical-only, so
 every SRAM timing and power figure is an estimate and carries a 10% derate.
 
+The views also give every setup and hold constraint of an SRAM input as a flat 50 ps at
+any slew. Each such check therefore carries a margin of 10% of its constraint (5 ps), the
+same share as the delays' derate, at every corner and in both modes. The margin is a
+check derate on the SRAM cells (``set_timing_derate -cell_check``, late 1.10 for setup
+and early 1.10 for hold), so it applies to the data, address, mask and enable pins alike.
+On the release layout of ac304d1 it left 9 data inputs of the tag and depth macros
+short of their hold check at the fast corner (at worst 4.0 ps), which the ECO mends
+(`ECO`_).
+
 The macros have 1,864 inputs in all: 144 on each depth macro, 142 on each tag macro and
 74 on each ID macro (138 at ``PRIMS`` = 1,024). Every read, write and chip enable is 0
 in a cycle with no access and during reset, so no macro enable toggles while the block is
@@ -1680,6 +1689,58 @@ is driven from a register, except ``scan_out``.
      - 3 ns
      - 10 - 3 - 0.3 = 6.7 ns
 
+
+ECO
+---
+
+A change to a released layout is made as an ECO on its routed database. The release's
+RTL, constraints and flow scripts stay as they are, so ``make`` still rebuilds the
+release database exactly, and the ECO's scripts and constraint additions live in
+``eco/``. ``make eco`` reads the release's ``final.odb`` and its extraction
+``final.spef`` and writes its own database, netlist, SPEF and GDS in ``build/eco``, with
+each mode's constraints and the ECO's additions joined in ``build/eco/constraints``. The
+ECO has a sign-off configuration of its own (``signoff/otley_vsr_eco.toml``) with the
+same locked limits, both modes under the ECO's constraints, and a ``[frozen]`` table that
+keeps the ports, pins, pin order, outline, clock tree, placement and logic of the
+release. Only added buffers and cell sizes may then differ.
+
+The SRAM check margin (`Memories`_) is the first such ECO. It runs in three sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Script
+     - Work
+   * - edit
+     - ``eco/sram_margin.tcl``
+     - Reads the release database, its SPEF and then the constraints with the margin,
+       as sign-off reads them. Every SRAM input whose hold slack is below 0 at either
+       corner is mended. The buffers and inverters in front of the pin are swapped to
+       a slower threshold flavour, from the pin back, until its slack reaches a guard
+       of 1 ps. A swap keeps the footprint and the pin shapes, so no wire changes and
+       the extraction stays exact. A pin that is still short takes one
+       ``BUFx2_ASAP7_75t_R`` 2 um west of it. The fillers within 3 um of a new buffer
+       are removed, every other cell is locked, and detailed placement puts the buffer
+       in a free site. The global router follows the edits incrementally, so that only
+       the nets whose pins changed lose their wires and get new guides.
+   * - route
+     - ``eco/route.tcl``
+     - Detailed route with every other net's wires and guides in place. With wires
+       present, the router's first three passes route only the nets without wires, and
+       later passes repair markers. When the router stops at a pin without an access
+       point on a net that the ECO did not touch (DRT-1231), that net loses its wire
+       and the route runs again in a new session, since the router's state after a
+       failed run is stale. Up to three attempts are made. Fillers then close the gaps.
+   * - extract
+     - ``eco/extract.tcl``
+     - Extraction, the SPEF of the ECO and the slack of both corners.
+
+On the release layout of ac304d1, 9 SRAM data inputs missed hold with the margin, at worst
+by 4.0 ps at FF in both modes. Threshold swaps of 8 placement buffers mended 6 of them,
+and 3 pins took a buffer each, since their paths had no further buffer or inverter with a
+slower flavour. 5 nets lost their wires, and the router freed one more at a pin without
+an access point. The route ended with 0 markers in its second pass.
 
 Test and power
 --------------

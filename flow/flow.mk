@@ -50,9 +50,6 @@ STAGE_INPUTS_stitch = $(FLOW_BUILD)/cts.odb flow/stitch.tcl $(FLOW_SDC)
 STAGE_INPUTS_repair = $(FLOW_BUILD)/stitch.odb flow/repair.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_groute = $(FLOW_BUILD)/repair.odb flow/groute.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_route = $(FLOW_BUILD)/groute.odb flow/route.tcl
-# a timing ECO on the routed database; not on the way to final, since its
-# first run read worse after routing again (r13)
-STAGE_INPUTS_eco = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_final = $(FLOW_BUILD)/route.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)
 
 STAGE_SETTINGS = $(PRIMS) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(HOLD_MARGIN) $(SETUP_MARGIN) \
@@ -71,16 +68,16 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 $(ID_MACRO),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-STAGE_COMMAND_final = $(call STAGE_COMMAND_openroad,final) && \
-  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-    --output $(FLOW_BUILD)/final.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD) && \
-  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=otley_vsr -rd in_def=$(FLOW_BUILD)/final.def \
-    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.gds \
-    -rd tech_file=$(FLOW_BUILD)/final.lyt -rd layer_map= \
-    -r $(FLOW_HOME)/util/def2stream.py >$(FLOW_BUILD)/gds.log 2>&1
+STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(1)/$(2).lyt --lef-files $(GDS_LEFS) --reference-dir $(1) && \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=otley_vsr -rd in_def=$(1)/$(2).def \
+    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/$(2).gds \
+    -rd tech_file=$(1)/$(2).lyt -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py >$(1)/$(2)_gds.log 2>&1
+STAGE_COMMAND_final = $(call STAGE_COMMAND_openroad,final) && $(call STREAM_GDS,$(FLOW_BUILD),final)
 
-.PHONY: synth floorplan scan taps pdn place cts stitch repair groute route eco final ir flow-ci FORCE
-synth floorplan scan taps pdn place cts stitch repair groute route eco final: %: $(FLOW_BUILD)/%.odb
+.PHONY: synth floorplan scan taps pdn place cts stitch repair groute route final ir flow-ci FORCE
+synth floorplan scan taps pdn place cts stitch repair groute route final: %: $(FLOW_BUILD)/%.odb
 # static IR drop of the routed layout at full load, from the workload's activity
 IR_ACTIVITY ?= $(POWER_RUNS)/power_workload/activity/activity.tcl
 IR_MACRO_VIEWS ?= build/views/macros
@@ -114,3 +111,41 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	grep '^ci:' $(FLOW_BUILD)/ci.log; \
 	exit $$status
 	ID_MACRO=$(ID_MACRO) python3 scripts/check_floorplan.py $(FLOW_BUILD)
+
+# The SRAM check margin, an ECO on the routed database of the release. It
+# reads the release's final database and extraction and writes its own
+# database, netlist, SPEF and GDS in ECO_BUILD; the release stays as it is.
+ECO_BUILD ?= build/eco
+ECO_SDC = eco/sram_margin.sdc
+ECO_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(ECO_SDC) flow/slack.tcl $(FLOW_SDC) \
+  eco/sram_margin.tcl eco/sram_checks.tcl eco/route.tcl eco/extract.tcl
+ECO_OPENROAD = env START_DB=$(FLOW_BUILD)/final.odb START_SPEF=$(FLOW_BUILD)/final.spef ECO_DIR=$(ECO_BUILD) \
+  ECO_SDC=$(ECO_SDC) $(OPENROAD)
+.PHONY: eco eco-constraints
+eco: $(ECO_BUILD)/eco.odb eco-constraints
+
+# The route runs in sessions of its own, up to three, each after the one
+# before stopped at a pin without access point (eco/route.tcl).
+$(ECO_BUILD)/eco.odb: $(ECO_INPUTS) FORCE
+	@mkdir -p $(ECO_BUILD)
+	@digest=$$({ cat $(ECO_INPUTS); echo '$(STAGE_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(cat $(ECO_BUILD)/eco.hash 2>/dev/null)" = "$$digest" ]; then \
+	  echo "eco: inputs unchanged"; exit 0; \
+	fi; \
+	echo "eco: running"; rm -f $@ $(ECO_BUILD)/eco.hash $(ECO_BUILD)/eco_freed_nets.txt $(ECO_BUILD)/eco_route.rpt; \
+	$(ECO_OPENROAD) eco/sram_margin.tcl -log $(ECO_BUILD)/eco.log >/dev/null || exit 1; \
+	for attempt in 1 2 3; do \
+	  env ECO_ATTEMPT=$$attempt $(ECO_OPENROAD) eco/route.tcl > $(ECO_BUILD)/eco_route_session_$$attempt.log 2>&1; \
+	  status=$$?; [ $$status -eq 3 ] || break; \
+	done; \
+	cat $(ECO_BUILD)/eco_route.rpt; \
+	[ $$status -eq 0 ] || { echo "eco: route failed, see $(ECO_BUILD)/eco_route.rpt"; exit 1; }; \
+	$(ECO_OPENROAD) eco/extract.tcl -log $(ECO_BUILD)/eco_extract.log >/dev/null || exit 1; \
+	$(call STREAM_GDS,$(ECO_BUILD),eco) || exit 1; \
+	grep -h '^eco' $(ECO_BUILD)/eco.log $(ECO_BUILD)/eco_extract.log | grep -v '^eco_before: gpu\|^eco_before: fabric' ; \
+	echo "$$digest" > $(ECO_BUILD)/eco.hash
+
+# each mode's constraints with the margin, for the hand-off and the own checks
+eco-constraints:
+	@mkdir -p $(ECO_BUILD)/constraints
+	for mode in func shift; do cat constraints/$$mode.sdc $(ECO_SDC) > $(ECO_BUILD)/constraints/$$mode.sdc; done

@@ -1,5 +1,5 @@
 # picture of the block for the README, drawn inside the GUI's own loop
-read_db $::env(BUILD_DIR)/$::env(PICTURE_STAGE).odb
+read_db $::env(PICTURE_DB)
 
 proc draw_picture {} {
   gui::fit
