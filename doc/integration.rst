@@ -681,12 +681,12 @@ Every chain starts and ends on the east edge.
      - Out
    * - 0 to 5
      - ``gpu_clk``
-     - 2,169, 2,163, 2,165, 2,163, 2,170, 2,167
+     - 2,174, 2,172, 2,179, 2,171, 2,173, 2,176
      - ``scan_in[0]`` to ``scan_in[5]``
      - ``scan_out[0]`` to ``scan_out[5]``
    * - 6, 7
      - ``fabric_clk``
-     - 1,378, 1,376
+     - 1,377, 1,377
      - ``scan_in[6]``, ``scan_in[7]``
      - ``scan_out[6]``, ``scan_out[7]``
 
@@ -717,7 +717,7 @@ Every chain starts and ends on the east edge.
 ``scan_en`` selects the scan input of every flop and opens every clock gate.
 ``scan_mode`` must stay at 1 throughout test, because it routes both reset inputs around
 their synchronizers so that the tester drives the resets directly. In functional use
-both are tied to 0. The longest chain sets the load time, 2,150 shifts or 21.5 us at
+both are tied to 0. The longest chain sets the load time, 2,179 shifts or 21.8 us at
 100 MHz.
 
 The scan flops (``SDFHx1``) have only an inverted output, so each flop passes on the

@@ -55,7 +55,15 @@ foreach scene {slow fast} {
     }
   }
 }
-set targets [lsort [dict keys $targets]]
+# by name, so that a rerun mends them and names the new cells in the same order
+set by_name {}
+foreach pin [dict keys $targets] {
+  lappend by_name [list [get_full_name $pin] $pin]
+}
+set targets {}
+foreach entry [lsort -index 0 $by_name] {
+  lappend targets [lindex $entry 1]
+}
 puts $report "SRAM inputs below 0 with the margin: [llength $targets]"
 foreach pin $targets {
   puts $report "  [get_full_name $pin]"
