@@ -949,7 +949,7 @@ GDS, the netlist against the scan chain description and every report file above.
 fails on a missing view, on a report file that is not in the table above and on a listed
 one that is missing.
 
-The read-back of the same hand-off set (``make handoff-check`` on the layout of run r17)
+The read-back of the same hand-off set (``make handoff-check`` on the layout of run r17, and again on the ECO layout of run r20 with the same figures)
 gave the differences below, in ps of slack. A positive model figure is optimism of the
 model, and the typical figure is the median over the interface's port checks.
 

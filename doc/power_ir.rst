@@ -246,7 +246,7 @@ and at 61.3 mW:
     drop/VSS pass 1.397 % (at most 2.4), 9.78 mV at clock_macro_buffer_9 (148.446, 139.32)
 
 Where the drop arises
-~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~
 
 The worst points lie on the north edge of the macro band midway between two bumps of a
 rail, about 50 um from them, since in the bump row that runs through the band each rail

@@ -151,9 +151,32 @@ first global route. Area is the placed design area including the 14 macros.
      - 0 (global route)
      - 0 router markers; sign-off drc passes
      - 16,609
+   * - :doc:`r19-release-1.2`
+     - 8c58210
+     - release 1.1's layout, stages reused by content hash; hand-off set and own checks with release 1.2's scripts; whole sign-off run, SIGNOFF PASS
+     - 79,628 (without fillers)
+     - +21.2 / 0
+     - met
+     - +1.0 FF, +14.6 SS
+     - 0 (global route)
+     - 0 router markers; sign-off drc passes
+     - 16,609
+   * - :doc:`r20-sram-margin-eco`
+     - 8c58210
+     - ECO on the release database: SRAM check margin, 8 threshold swaps, 3 buffers, 6 nets routed again; whole sign-off runs of both configurations, SIGNOFF PASS
+     - 79,631 (without fillers)
+     - +21.2 / 0
+     - met
+     - +0.001 FF with the SRAM margin, +14.6 SS
+     - n/a (incremental)
+     - 0 router markers; sign-off drc passes
+     - 16,609
 
 Other records:
 
+- :doc:`releases`: each release by its commit, with the run that signs it off.
+- :doc:`r18-flow-hold-view`: the flow's input-hold view against sign-off's, and the own
+  IR and port-skew checks judged.
 - :doc:`r07-grid-and-ir`: where the IR drop arises, the analysis faults fixed
   and the first grid change (5.27% on VDD at an 83 mW estimate).
 - :doc:`r08-mutants`: the surviving mutants, two new tests and five reasoned

@@ -1,5 +1,5 @@
 r18: input hold in the flow's sessions, and the own IR and port-skew checks
-==========================================================================
+===========================================================================
 
 The layout of 0586df4 (the first with the port-register trim, not recorded) missed hold
 from the data inputs at FF on 62 paths, by up to 16.4 ps, in sign-off's ``slack`` check,

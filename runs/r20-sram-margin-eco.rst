@@ -124,6 +124,13 @@ through buffers and inverters, until the pin reaches a guard of 1 ps, and buffer
 the pins whose paths have no slower flavour left: ``g_depth[2]/wdata_in[11]`` (+0.26 ps
 after its swap), and the two tag pins behind ``place4804`` (+0.49 and -0.42 ps).
 
+A second run of the same script on the same database (to check that the stage repeats)
+gave the same swaps, the same three buffer places and the same routes, but the buffers'
+names were exchanged: the stage sorted the missing pins by the timer's object handles,
+whose order follows memory addresses. It now sorts them by pin name (bb16975), and the
+database, sign-off run, own checks and hand-off set below are from a third run with that
+script. The first run's sign-off gave the same verdict and figures.
+
 Sign-off
 --------
 
@@ -180,3 +187,38 @@ The worst hold with the margin lies on a pin that the ECO did not touch and that
 margin before it, so the margin is met with nothing to spare there. The ECO mends only the checks that miss,
 as the goals were derived. Not run: the hold of the ECO layout without the margin, and
 a ``--release`` run of either configuration.
+
+Own checks and hand-off set
+---------------------------
+
+``make own-checks`` with the ECO's netlist, database, SPEF and sign-off folders
+(``ECO_OWN`` in the Makefile; ``ir-map`` after the sign-off run), then ``make handoff``
+and ``make handoff-check`` with ``ECO_HANDOFF``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 8 chains, ECO netlist
+     - pass, 4,421 shift cycles, 0 wrong bits
+   * - four-state after reset
+     - pass, 13 control outputs known
+   * - idle and replay-only power (sign-off's power check on each run)
+     - pass: full load 27.73 mW of standard cells, idle 1.77 mW (6.4%), replay only
+       9.51 mW (34.3%)
+   * - SRAM enables in idle
+     - pass, none of 28 toggles
+   * - SLVT share and port-register skew
+     - pass: 9.45% (7,529 of 79,631 standard cells); 18.8 and 19.4 ps at ``gpu_clk``,
+       31.3 and 36.5 ps at ``fabric_clk`` (SS, FF)
+   * - IR maps at 1.25 times full load
+     - pass, 2.18% on VDD and 1.76% on VSS
+   * - ``make handoff-check``
+     - pass: each model within 0.1 ps of the ECO netlist at every port, mode and corner,
+       each hand-off SDC (the committed constraints with the margin) within 0.1 ps of
+       them, all 15,799 scan flops of the 79,645-instance netlist on the 8 described
+       chains
+
+Not run: a ``--release`` run of either configuration, and any run from a clean checkout.
+The release database came from run r17's clean-checkout build by content hash.

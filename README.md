@@ -11,72 +11,92 @@ and per-pixel sample indices. It is one flat block, `otley_vsr`, in ASAP7 at
 macros. The specification is [doc/specification.rst](doc/specification.rst)
 and the port-level behaviour [doc/interface.rst](doc/interface.rst).
 
-![routed block, PRIMS = 512, bumps named by rail](doc/figures/final.jpg)
+![routed block, PRIMS = 512, bumps named by rail](doc/figures/eco.jpg)
 
-The picture is the routed block of run r17 (layout of ac304d1): the north band of
-depth and tag macros, the ID macros in the south-west, the standard cells, and each
-bump of the chip's 50 um array named by its rail over its 25 um pad on the M9 straps;
-signal wires are not drawn. It is drawn by `make picture PICTURE_STAGE=final`.
+The picture is the routed block of release 1.3 (the ECO of run r20 on the layout of
+ac304d1): the north band of depth and tag macros, the ID macros in the south-west, the
+standard cells, and each bump of the chip's 50 um array named by its rail over its 25 um
+pad on the M9 straps. Signal wires are not drawn. It is drawn by
+`make picture PICTURE_STAGE=eco PICTURE_DB=build/eco/eco.odb`.
 
 ## Status
 
-The design is **signed off**. The whole sign-off run of a clean checkout (`make signoff`,
-run r17, layout of ac304d1 with RTL 8c58210, recorded in [runs/signoff.csv](runs/signoff.csv))
-ends in
+The design is **signed off** at release 1.3, commit bb16975. Release 1.3 is the layout of
+release 1.2 (ac304d1) with one ECO: every SRAM input check carries a margin of 10% of its
+view's constraint, and the 9 data inputs that missed it were mended by 8 threshold swaps
+and 3 buffers, with 6 nets routed again and nothing moved. Both sign-off configurations
+pass:
 
-    SIGNOFF PASS otley_vsr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS otley_vsr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS otley_vsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and `signoff run signoff/otley_vsr.toml --release` on the same layout gives
-`SIGNOFF PASS otley_vsr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. The lock check is not applicable only because that
-checkout lies outside the project's folder, where the lock is not found; in the
-project's own checkout it passes. Release 1.1 is the commit tagged `v1.1`. Release 1.0
-(`v1.0`, run r14) was not signed off. Every figure below names its run; r17's are from the
-layout of ac304d1.
+The first is the ECO's configuration (`signoff/otley_vsr_eco.toml`: both modes with the
+margin, the `[frozen]` check against the release database and the ECO's own goals, run
+r20), the second the release's (run r19, on the layout of ac304d1). Both ran in the
+project's own checkout, where the lock check compares the locked limits and passes. The
+release database in that build came from the clean-checkout build of run r17, whose
+stages matched this commit's inputs by content hash; the ECO, the sign-off runs, the own
+checks and the hand-off set were run on it, and no run of release 1.3 started from a
+clean checkout. CI from a fresh clone of bb16975 passed in 18 minutes. The releases and the
+runs that sign them off are listed in [runs/releases.rst](runs/releases.rst). Every
+figure below is from run r20 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r17 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r20 |
 | acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline | bench |
-| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +21.2 ps | sign-off `slack`, r17 |
-| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met | sign-off `slack`, r17 |
-| hold at SS and FF, both modes | slack at least 0 | +1.0 ps at FF (into a tag macro's data input), +14.6 ps at SS | sign-off `slack`, r17 |
-| shift mode (10 ns) | setup and hold met | setup +6.15 ns; hold as above | sign-off `slack`, r17 |
-| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 18.8 ps and 31.3 ps at SS (19.4 and 36.5 ps at FF) | sign-off `clocks`, r17 |
-| clock slew | at most 60 ps at TT | 28.8 ps | sign-off `clocks`, r17 |
-| signal slew | at most 0.32 ns | 0.303 ns at SS | sign-off `electrical`, r17 |
-| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r17 |
-| outline | 3:2, die at most 30,332 um² | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²) | sign-off `goals`, r17 |
-| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r17 |
-| SLVT share | at most 25% of cells | 9.46% (7,529 of 79,628 standard cells) | `make layout-targets`, r17 |
-| idle standard-cell power | at most 15% of full load | 6.4% (1.77 of 27.73 mW at TT) | sign-off `power` on each run, r17 |
-| replay-only standard-cell power | at most 45% of full load | 34.3% (9.51 mW) | sign-off `power` on each run, r17 |
-| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r17 |
-| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.75% VDD and 1.41% VSS at sign-off's 61.55 mW; 2.18% and 1.76% at 1.25 times | sign-off `ir`, `scripts/ir_map.py`, r17 |
-| size | about 50,000 placed instances; sign-off's bound 150,000 logic cells | 67,524 logic cells, buffers and ties aside (79,628 placed standard cells without fillers) | sign-off `size`, r17 |
-| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,171 to 2,179 flops, 2 fabric_clk chains of about 1,377; all shift clean through the final netlist (4,421 cycles) | `scripts/scan_shift.py`, r17 |
-| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r17 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r17 |
-| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off `mutants`, r17 |
+| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +21.2 ps | sign-off `slack`, r20 |
+| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met | sign-off `slack`, r20 |
+| hold at SS and FF, both modes | slack at least 0 | +0.001 ps at FF into a depth macro's data input with the SRAM margin (5.0 ps against the view's own check), +14.6 ps at SS | sign-off `slack`, r20 |
+| SRAM input checks | 10% of each view's constraint (5 ps) | every check met with the margin at SS, TT and FF in both modes | sign-off `slack` with the ECO's constraints, r20 |
+| shift mode (10 ns) | setup and hold met | setup +6.15 ns, hold as above | sign-off `slack`, r20 |
+| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 18.8 ps and 31.3 ps at SS (19.4 and 36.5 ps at FF) | sign-off `clocks`, `make layout-targets`, r20 |
+| clock slew | at most 60 ps at TT | 28.8 ps | sign-off `clocks`, r20 |
+| signal slew | at most 0.32 ns | 0.316 ns at FF, 0.303 ns at SS | sign-off `electrical`, r20 |
+| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r20 |
+| outline | 3:2, die at most 30,332 um² | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²) | sign-off `goals`, r20 |
+| equivalence to the RTL | proved | ECO netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r20 |
+| ECO size | derived from the 9 missing checks: at most 9 cells added, 18 resized, 21 nets routed again, none moved | 3 added, 8 resized, 6 nets routed again, 0 moved or removed | sign-off `frozen` and `goals`, r20 |
+| SLVT share | at most 25% of cells | 9.45% (7,529 of 79,631 standard cells) | `make layout-targets`, r20 |
+| idle standard-cell power | at most 15% of full load | 6.4% (1.77 of 27.73 mW at TT) | sign-off `power` on each run, r20 |
+| replay-only standard-cell power | at most 45% of full load | 34.3% (9.51 mW) | sign-off `power` on each run, r20 |
+| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r20 |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.75% VDD at sign-off's 61.55 mW; 2.18% VDD and 1.76% VSS at 1.25 times (maps in the power and IR report) | sign-off `ir`, `scripts/ir_map.py`, r20 |
+| size | about 50,000 placed instances; sign-off's bound 150,000 | 67,524 logic cells, buffers and ties aside (79,631 placed standard cells without fillers) | sign-off `size`, r20 |
+| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,171 to 2,179 flops, 2 fabric_clk chains of 1,377; all shift clean through the ECO netlist (4,421 cycles) | `scripts/scan_shift.py`, r20 |
+| four-state after reset | no control output unknown | all 13 known on the ECO netlist | `scripts/four_state.py`, r20 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r20 |
+| mutants | 85% of all, 70% of control | 29 of 30, 16 of 20 | sign-off `mutants`, r20 |
+| hand-off models and constraints | no port check more than 2 ps more optimistic than the netlist, constraints within 1 ps | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner) | `make handoff-check`, r20 |
 
-Closed in r17: every check of sign-off, with nothing on the pending list; the own
-checks above; the hand-off set and its read-back (`make handoff-check`). The figures of
-r17 came from one clean checkout of the commits named in
-[r17](runs/r17-signed-off.rst), which also gives the causes and fixes since r14.
+Closed in release 1.2 (commit 0bdf601, run r19): timing models that read each port check
+within 0.1 ps of the routed netlist and hand-off constraints within 0.1 ps of the
+committed ones, where release 1.1's read up to 386 ps and 93.6 ps apart; only sign-off's
+reports and tables handed off; review row G5 proved on the RTL; `make ir` and
+`make layout-targets` judging what they print; the flow's input-hold view explained
+(run r18). Closed in release 1.3 (run r20): the SRAM check margin, made as an ECO on the
+routed database that routes only the changed nets.
 
-Left open, outside sign-off:
-- the ECO stage (`make eco`): routing only the changed nets never ended clean (three
-  attempts, r13 and r14); its fourth attempt took every wire off and routed the block
-  again along its global routes, which ended with 0 markers, but 35 pins then went over
-  the slew or load limit, so no fix has gone through it. The signed-off layout needed no
-  ECO, and the final stage does not read the ECO's database.
+Left open:
+- the hold slack with the SRAM margin is +0.001 ps at FF, on an input that the ECO did not
+  touch, and the SRAM views are typical-only, so every SRAM figure is an estimate.
+- the hand-off models are fitted at the constraints' driving cell and 5 fF load; at other
+  drivers and loads their arcs follow the tool's tables, which the read-back does not
+  cover (integration notes, Hand-off views).
+- review row G5 rests on one rule of the specification at the proof's cut (the R FIFO
+  offers the gpu side only beats of reads pushed since the link last started), which was
+  not proved on the RTL: pdr gave no answer in 30 minutes.
+- the flow reads its constraints before the parasitics, so its input-hold view differs
+  from sign-off's (run r18); release 1.3 keeps the 25 ps input hold margin.
+- every fresh detailed-route session on this layout stops once at the D pin of
+  `u_w_fifo.g_entry[6].word[104]` (DRT-1231), and the ECO stage routes that net again in
+  a second session.
 - the instance count, well above the plan's 50,000 at the smallest allowed `PRIMS`
   (the plan's flop estimate was low; nothing was cut or padded, see r01).
 - five mutants survive in sign-off's drawing (29 of 30 caught, 16 of 20 in control
   logic, above the bars). None changes a port: two are caught by the root-gate bench in
   `make check-cases`, which sign-off does not run, and three are proved at the ports of
   their unit, two of them under input rules taken from the specification (r16).
-- the hold slack at FF is +1.0 ps, on a path into an SRAM whose timing view is
-  typical-only, so that figure is an estimate.
 
 The design is one flat level, so flat timing across a hierarchy does not arise. The
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
@@ -97,16 +117,18 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 | `make bench` | lock, design and bench only |
 | `make macro-views` | the SRAM timing views that sign-off reads, without their power groups, in `build/views/macros` |
 | `make place` | synthesis, floorplan, scan swap, taps, grid and placement into `build/flow/` |
-| `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, then the final database, netlist, SPEF and GDS |
-| `make ir` | static IR analysis of the placed design |
-| `make eco` | a timing and slew ECO on the routed database (`ECO_FULL_ROUTE=1` routes the whole block again along its global routes); the final stage does not read it |
-| `make signoff` | every stage to GDS in `build/flow`, the hand-off views, the whole sign-off run recorded in `runs/signoff.csv`, the own checks and the hand-off set in `build/handoff` (hours, outside CI) |
-| `make views` | timing models at the slow, typical and fast corners and the abstract LEF of the final layout |
-| `make handoff` | GDS, LEF, Liberty models of both modes at three corners, netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and the power and IR reports, gathered in `build/handoff` |
-| `make handoff-check` | reads the hand-off set back: the abstract against the layout, each model under a small top against the routed netlist and SPEF, the GDS, netlist, scan description and reports |
+| `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, then the release's final database, netlist, SPEF and GDS |
+| `make eco` | the SRAM-margin ECO on the release's routed database, in `build/eco`: swaps and buffers, incremental placement and routing, extraction and GDS, and each mode's constraints with the margin |
+| `make signoff` | the release to GDS, its whole sign-off run, the ECO and its whole sign-off run (both recorded in `runs/signoff.csv`), then the own checks and the hand-off set from the ECO's layout (hours, outside CI) |
+| `make handoff` | GDS, LEF, Liberty models of both modes at three corners (a `-max` and a `-min` file each), netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and sign-off's power and IR reports, gathered in `build/handoff` |
+| `make handoff-check` | reads the hand-off set back and fails beyond 2 ps of model optimism or 1 ps of constraint difference at any port, mode and corner; also the abstract against the layout, the GDS, netlist, scan description and reports |
 | `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, idle SRAM enables, SLVT share and port-register skew, IR maps |
+| `make ir` | static IR drop of the routed layout with the workload's activity (after `make power-runs` and `make macro-views`), failing above 2.4% at full load |
+| `make root-gate-proof` | the proofs of review row G5 (outside CI, about 20 minutes) |
 | `make model` | the two Murphi models (outside CI) |
-| `make picture PICTURE_STAGE=final` | the picture above |
+| `make picture PICTURE_STAGE=eco PICTURE_DB=build/eco/eco.odb` | the picture above |
 
 `build/` holds every result and may be a link to a cache folder; each stage
-reruns only when the content of its inputs changes.
+reruns only when the content of its inputs changes. `make signoff` passes the ECO's
+paths to the own checks and the hand-off targets (`ECO_OWN`, `ECO_HANDOFF` in the
+Makefile).
