@@ -41,26 +41,19 @@ picture: $(PICTURE_DB)
 	xvfb-run -a env BUILD_DIR=build/flow PICTURE_DB=$(PICTURE_DB) PICTURE=doc/figures/$(PICTURE_STAGE).jpg \
 	  openroad -no_init -exit flow/picture.tcl > build/flow/picture.log 2>&1
 
-# The release layout to GDS in build/flow and its whole sign-off run, then the
-# SRAM-margin ECO on that database and the ECO's whole sign-off run, both
-# recorded in runs/signoff.csv. The own checks and the hand-off set come from
-# the ECO's layout. Takes hours, outside CI.
+# The release layout to GDS in build/flow, its whole sign-off run (recorded in
+# runs/signoff.csv), the own checks and the hand-off set. Takes hours, outside
+# CI. The SRAM-margin ECO of release 1.3 builds from its own commit; its margin
+# is in the committed constraints since release 1.4.
 SIGNOFF_JOBS ?= 8
-ECO_CONFIG := signoff/otley_vsr_eco.toml
-ECO_OWN = CONFIG=$(ECO_CONFIG) FINAL_NETLIST=$(ECO_BUILD)/eco.v LAYOUT_DB=$(ECO_BUILD)/eco.odb \
-  LAYOUT_SPEF=$(ECO_BUILD)/eco.spef OWN_BUILD=$(ECO_BUILD)/own POWER_RUNS=build/signoff/eco \
-  IR_FOLDER=build/signoff/otley_vsr_eco/ir
-ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_BUILD)/eco HANDOFF_SDC_DIR=$(ECO_BUILD)/constraints HANDOFF_WORK=$(ECO_BUILD)/handoff \
-  SIGNOFF_OUT=build/signoff/otley_vsr_eco POWER_RUNS=build/signoff/eco
 .PHONY: signoff handoff
 signoff: macro-views
-	$(MAKE) final eco FLOW_BUILD=build/flow
+	$(MAKE) final FLOW_BUILD=build/flow
 	@status=0; set -o pipefail; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run.log || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_eco_run.log || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN) || status=1; \
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF) || status=1; \
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # The hand-off set: layout, abstract, netlist, parasitics, timing models and
@@ -239,7 +232,7 @@ LAYOUT_DB ?= $(FLOW_BUILD)/final.odb
 POWER_RUNS ?= build/signoff
 IR_FOLDER ?= build/signoff/otley_vsr/ir
 IR_BUMPS ?= $(FLOW_BUILD)/bumps.txt
-OWN_CHECKS = scan-shift four-state power-ratio idle-sram-enables layout-targets ir-map
+OWN_CHECKS = scan-shift four-state power-ratio power-classes idle-sram-enables layout-targets ir-map hold-view
 
 .PHONY: own-checks power-runs $(OWN_CHECKS)
 
@@ -265,6 +258,18 @@ power-runs: macro-views
 power-ratio: power-runs
 	$(PYTHON) scripts/power_ratio.py $(POWER_RUNS)
 
+# Standard-cell power and area by class. The bounds are the targets of
+# release 1.4 against release 1.3 (run r20): full-load standard-cell power 5%
+# below 27.73 mW, standard-cell area 3% below 11,983.6 um2, and half of its
+# 4,686 hold buffers.
+POWER_CLASS_BOUNDS ?= --max-power-mw 26.34 --max-area-um2 11623 --max-hold-buffers 2343
+power-classes:
+	@mkdir -p $(OWN_BUILD)
+	$(PYTHON) scripts/power_classes.py --netlist $(FINAL_NETLIST) \
+	  --power $(POWER_RUNS)/power_workload/power/instances.tsv \
+	  --report $(POWER_RUNS)/power_workload/report.json \
+	  --lef $(GDS_LEFS) $(POWER_CLASS_BOUNDS) --rst $(OWN_BUILD)/power_classes.rst
+
 idle-sram-enables:
 	$(PYTHON) scripts/idle_sram_enables.py $(POWER_RUNS)/power_idle
 
@@ -276,6 +281,17 @@ layout-targets:
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  openroad -threads 2 -no_init -exit scripts/layout_targets.tcl -log $(OWN_BUILD)/layout_targets.log >/dev/null; \
 	  status=$$?; grep '^layout_targets:\|ERROR' $(OWN_BUILD)/layout_targets.log; exit $$status
+
+# The flow's hold slacks at FF, at global route and on the final extraction,
+# against sign-off's on its 20 worst endpoints of each mode and three input
+# paths; each must agree within 2 ps.
+hold-view:
+	@status=0; \
+	$(PYTHON) scripts/hold_view.py --label "global route" --flow $(FLOW_BUILD)/groute_hold_fast.tsv \
+	  --signoff $(SIGNOFF_OUT)/timing || status=1; \
+	$(PYTHON) scripts/hold_view.py --label final --flow $(FLOW_BUILD)/final_hold_fast.tsv \
+	  --signoff $(SIGNOFF_OUT)/timing || status=1; \
+	exit $$status
 
 ir-map:
 	@mkdir -p $(OWN_BUILD)/ir_map

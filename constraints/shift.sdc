@@ -32,6 +32,14 @@ set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */faker
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
+# SRAM input checks
+# The SRAM views are typical-only, with every setup and hold constraint a flat
+# 50 ps. Each check is raised by 10% (5 ps), the same share as the extra derate
+# on the SRAM delays. A hold check is an early check, so its factor is an
+# early derate above 1.
+set_timing_derate -late 1.10 -cell_check $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
+
 source /opt/signoff/sdc.tcl
 set gpu_outside [at_mean_arrival gpu_clk]
 set fabric_outside [at_mean_arrival fabric_clk]

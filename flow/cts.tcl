@@ -58,11 +58,21 @@ foreach entry $macro_clock_pins {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 
-# one tree a clock, with the clock gates' branches balanced against the rest
+# One tree a clock, with the clock gates' branches balanced against the rest.
+# The builder splits every gated net into leaves of at most 15 sinks whatever
+# the buffers, so a FIFO entry's 132 flops took about 25 buffers. With BUFx8
+# and BUFx12 at every level the tree was 2,525 buffers and 552 um2, and its
+# leaves drove 8 clock pins each (run r21). Smaller branch buffers and leaves
+# of 20 sinks within 50 um took the same placement to 347 um2 and 29% less
+# clock power at SS; leaves of 30 sinks left 4,800 clock pins over the slew
+# bound below (run r22).
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx6f_ASAP7_75t_L \
+  -tree_buf BUFx8_ASAP7_75t_L \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
@@ -284,23 +294,51 @@ foreach port $clock_ports {
   }
 }
 
-# Clock buffers that drive a slow edge are upsized. One leaf of the gated
-# register tree reached 64 ps at TT against the 60 ps limit (first routed
-# layout of the root gates); 45 ps at SS on placement estimates leaves room
-# for the routed wires.
+# Clock buffers that drive a slow edge, at their output or at a register's
+# clock pin, are upsized one size a round. The clock pins' limit is 60 ps at
+# TT after routing. Release 1.3's tree, held to 38 ps at SS on placement
+# estimates, read 28.8 ps at TT routed (run r20), and TT slews are about 0.74
+# of SS ones on this tree (run r22), so 45 ps at SS leaves about 25 ps.
+set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set slew_bound 45.0
 set upsized 0
-set bigger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {![string match {clkbuf_*} [$inst getName]] && ![string match {delaybuf_*} [$inst getName]]} {
-    continue
+for {set round 0} {$round < 3} {incr round} {
+  set sink_slews [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[[$iterm getNet] getFirstOutput] getInst] getName]
+    set slew [get_property $pin slew_max]
+    if {![dict exists $sink_slews $driver] || $slew > [dict get $sink_slews $driver]} {
+      dict set sink_slews $driver $slew
+    }
   }
-  set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
-  if {$slew > 45.0} {
-    $inst swapMaster $bigger
-    incr upsized
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match {clkbuf_*} [$inst getName]] && ![string match {delaybuf_*} [$inst getName]]} {
+      continue
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} {
+      continue
+    }
+    set slew [get_property [get_pins "[$inst getName]/Y"] slew_max]
+    if {[dict exists $sink_slews [$inst getName]]} {
+      set slew [expr {max($slew, [dict get $sink_slews [$inst getName]])}]
+    }
+    if {$slew > $slew_bound} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  incr upsized $swapped
+  if {!$swapped} {
+    break
   }
 }
-estimate_parasitics -placement
 puts "cts: $upsized clock buffers upsized for slew"
 
 # A register hung on a trunk net far from its driver keeps the trunk's slow
@@ -308,7 +346,7 @@ puts "cts: $upsized clock buffers upsized for slew"
 # TT against the 60 ps limit of clock pins (run r14), although its driver was
 # already the largest buffer. Such a register gets a buffer of its own beside
 # it; buffer inputs are not register clock pins, and the buffer's edge is
-# sharp. 38 ps at SS on placement estimates leaves room for the routed wires.
+# sharp.
 set sink_buffers 0
 set sink_master BUFx4f_ASAP7_75t_L
 foreach pin [all_registers -clock_pins] {
@@ -318,7 +356,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {$slew <= 38.0} {
+  if {$slew <= $slew_bound} {
     continue
   }
   lassign [[$iterm getInst] getLocation] x y

@@ -6,8 +6,6 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/slack.tcl
 
@@ -25,7 +23,16 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner slow $::env(BUILD_DIR)/final.spef
 read_spef -corner fast $::env(BUILD_DIR)/final.spef
+
+# The constraints come after the parasitics, as sign-off reads them, so that
+# the input budgets count from the same register. The SPEF is read again
+# because the SDC's output loads are timed wrongly until it is.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef -corner slow $::env(BUILD_DIR)/final.spef
+read_spef -corner fast $::env(BUILD_DIR)/final.spef
 report_slack final
+write_hold_endpoints $::env(BUILD_DIR)/final_hold_fast.tsv fast
 report_clock_skew
 report_design_area
 report_cell_usage

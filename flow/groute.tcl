@@ -8,16 +8,10 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/slack.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# as in the clock tree stage, the shift paths stay in view
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 
 # Clock nets route on M5 and M6 (CLOCK_LAYERS) with the default rule. Twice
 # the width is not a legal wire there (the width tables of M5 and M6 start at
@@ -48,6 +42,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the constraints after the global-route parasitics, as in the repair stage,
+# so that the input budgets count from the routed tree's mean
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+
+# as in the repair stage, the shift paths stay in view
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 report_slack route_global
 
 # timing repair on the global routes, then the moved cells rerouted; the slew
@@ -60,20 +64,16 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # The hold margin here is 3 ps wider than after the tree: with the stage's
 # own margin one shift path (scan_in[0] to a W FIFO word) missed by 0.8 ps
 # at FF after detailed routing and extraction (run r14).
-# input paths with 25 ps of hold margin beyond the stage's own, as in the
-# repair stage
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {gpu_clk fabric_clk gpu_rst_n fabric_rst_n scan_en scan_mode}} {
-    lappend data_inputs $port
-  }
-}
-set_min_delay 25 -from $data_inputs
+# hold cells as in the repair stage
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}]
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack route_repaired
+write_hold_endpoints $::env(BUILD_DIR)/groute_hold_fast.tsv fast
 write_db $::env(BUILD_DIR)/groute.odb
 

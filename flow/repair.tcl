@@ -15,8 +15,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# port budgets count from the built tree
+# Port budgets count from the built tree, and the SDC picks the register
+# nearest the mean clock arrival when it is read. It is read after the
+# placement estimate, because with no wire load that register was 12.9 ps late
+# on the routed mean at FF and input hold was repaired against it (run r18).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC)
 
 # The scan enable is left free here so that the shift paths into SI are
@@ -34,7 +38,7 @@ set_false_path -from [get_ports scan_en]
 # in the functional mode. Each port register more than 45% of that
 # limit off the mean at SS on placement estimates is moved before the
 # repairs, in up to three steps. A step is kept only where it brings the
-# register nearer the mean and its clock pin stays under 38 ps of slew (the
+# register nearer the mean and its clock pin stays under 45 ps of slew (the
 # tree stage's bound). The scan enable, the scan mode and the resets reach
 # every register or a synchronizer and make no port path.
 proc clock_pin_arrival {pin clock} {
@@ -180,7 +184,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [dict get $offsets $pin] clock offset
     set arrival [clock_pin_arrival $pin $clock]
     set slew [get_property [sta::find_pin $pin] slew_max]
-    if {$arrival eq "" || abs($arrival - [dict get $means $clock]) >= abs($offset) || $slew > 38.0} {
+    if {$arrival eq "" || abs($arrival - [dict get $means $clock]) >= abs($offset) || $slew > 45.0} {
       {*}$undo
       incr undone
     } else {
@@ -213,20 +217,16 @@ report_slack repair_before
 # thousands of shift paths that were met (r10).
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 set before [llength [$block getInsts]]
-# Input paths take 25 ps of hold margin beyond the stage's own, as a minimum
-# delay from the data inputs. Sign-off times input hold against the register
-# nearest the mean arrival in each mode and corner, and the first layout with
-# the port-register trim (0586df4) missed it by up to 16.4 ps at FF in the
-# shift mode on 62 input paths (rast_data, rast_valid, scan_in), all of which
-# this session's functional view read as met.
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {gpu_clk fabric_clk gpu_rst_n fabric_rst_n scan_en scan_mode}} {
-    lappend data_inputs $port
-  }
-}
-set_min_delay 25 -from $data_inputs
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold is repaired to 0 here and with the flow's margin on the global routes,
+# because the margin bought on placement estimates left 694 register paths of
+# release 1.3 more than 6 ps long after routing (r21).
+# HB4xp67 gives twice the hold delay of BUFx2 per unit of area at FF and three
+# times per unit of energy, so the hold repair alone may use it. The repair
+# stops once it backs a buffer out, and a second pass with BUFx2 finishes (r22).
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 0
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin 0
 puts "repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 
 detailed_placement

@@ -22,3 +22,18 @@ proc report_slack {stage} {
   }
   close $report
 }
+
+# hold slack of every endpoint at one corner below a bound, worst path each,
+# for the comparison with sign-off's own table (scripts/hold_view.py)
+proc write_hold_endpoints {path scene {bound 0.1}} {
+  set stream [open $path w]
+  puts $stream "endpoint\tstartpoint\tslack_ns"
+  set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+               -endpoint_path_count 1 -slack_max [expr {$bound * 1000.0}]]
+  foreach path_end $paths {
+    set end [get_full_name [get_property $path_end endpoint]]
+    set start [get_full_name [get_property $path_end startpoint]]
+    puts $stream [format "%s\t%s\t%.6f" $end $start [expr {[sta::time_sta_ui [$path_end slack]] / 1000.0}]]
+  }
+  close $stream
+}

@@ -171,6 +171,16 @@ first global route. Area is the placed design area including the 14 macros.
      - n/a (incremental)
      - 0 router markers; sign-off drc passes
      - 16,609
+   * - :doc:`r21-power-area-classes`
+     - 8c58210
+     - standard-cell power and area of release 1.3 by class, from r20's routed netlist and sign-off power, with no flow stage or check run
+     - 79,631 (without fillers)
+     - as r20
+     - as r20
+     - as r20 (4,689 hold buffers)
+     - n/a
+     - n/a
+     - 16,609
 
 Other records:
 
