@@ -1055,9 +1055,9 @@ any slew. Each such check therefore carries a margin of 10% of its constraint (5
 same share as the delays' derate, at every corner and in both modes. The margin is a
 check derate on the SRAM cells (``set_timing_derate -cell_check``, late 1.10 for setup
 and early 1.10 for hold), so it applies to the data, address, mask and enable pins alike.
-On the release layout of ac304d1 it left 9 data inputs of the tag and depth macros
-short of their hold check at the fast corner (at worst 4.0 ps), which the ECO mends
-(`ECO`_).
+The margin stands in the committed constraints of both modes, so the flow repairs against
+it. Release 1.3 added it as an ECO on the layout of ac304d1, where it left 9 data inputs
+of the tag and depth macros short of their hold check at the fast corner (at worst 4.0 ps).
 
 The macros have 1,864 inputs in all: 144 on each depth macro, 142 on each tag macro and
 74 on each ID macro (138 at ``PRIMS`` = 1,024). Every read, write and chip enable is 0
@@ -1384,20 +1384,30 @@ Clocking
 Each clock has one tree. A root clock gate (``u_gpu_root_gate``, ``u_fabric_root_gate``)
 sits at the head of the tree, two buffers from the clock port, and the unit and
 stage-group gates sit below it, so the trunks run only while the domain has work. A
-small always-on group stays on the free clock ahead of the root gate. The tree builder
-balances the ingress input gate, which is in that group, against the root gate's whole
-tree, so the tree stage moves that gate's clock up its buffer chain to the point that
-brings its registers nearest the registers' mean, and upsizes every clock buffer whose
-edge is over 45 ps at SS on placement estimates (the limit is 60 ps). A register whose
-clock pin still sees more than 38 ps gets a clock buffer of its own beside it, since a
-register left on a trunk net far from its driver reached 67 ps at TT (run r14). Before
-timing repair, every port register more than 20 ps from the registers' mean arrival at
-SS is moved in up to three steps: a late one gets its own buffer fed one tree level
-higher (and higher again), an early one a buffer of its own on its net. The limit is
-5% of the period (45.5 ps at ``gpu_clk``), and the ingress input registers on the
-always-on clock were 60 to 100 ps late before this step. The SRAM clock pins
-are taken off the tree and hung on the gated register tree with a target of 50 ps ahead
-of the registers. Their input paths have setup slack to spare and gain that much hold
+small always-on group stays on the free clock ahead of the root gate. The tree takes
+``BUFx6f`` at its branch points and ``BUFx6f`` or ``BUFx8`` at its leaves, with leaves
+of at most 20 sinks within 50 um. The builder splits every gated net into regions of at
+most 15 sinks whatever the buffers, so with ``BUFx8`` and ``BUFx12`` throughout, as in
+release 1.3, a FIFO entry's 132 flops took about 25 buffers and each leaf drove 8 clock
+pins (run r21).
+
+The builder balances each unit gate, and the registers of a net that also feeds gates,
+against the rest of its tree with chains of delay buffers, and with the smaller buffers
+those chains overshoot by up to 100 ps (run r22). The tree stage therefore moves the
+clock input of every gate and such register group whose registers are more than 15 ps
+after the registers' mean at SS up its buffer chain, to the point that brings them
+nearest the mean, and keeps a move only where it does. The ingress input gate, on the
+always-on clock, is moved the same way in either direction. The stage then upsizes, one
+size a round, every clock buffer whose output or whose registers' clock pins see more
+than 45 ps at SS on placement estimates, and a register whose clock pin still sees more
+gets a clock buffer of its own beside it. The limit is 60 ps at TT after routing, and
+TT slews are about 0.74 of SS ones on this tree, so the bound leaves about 25 ps for the
+routed wires. Before timing repair, every port register more than 20 ps from the
+registers' mean arrival at SS is moved in up to three steps: a late one gets its own
+buffer fed one tree level higher (and higher again), an early one a buffer of its own on
+its net. The limit is 5% of the period (45.5 ps at ``gpu_clk``). The SRAM clock pins are
+taken off the tree and hung on the gated register tree with a target of 50 ps ahead of
+the registers. Their input paths have setup slack to spare and gain that much hold
 margin, which keeps hold buffers off the 1,864 macro inputs, and their read paths gain
 the same amount of setup. Clock nets route on M5 and M6 with the default rule, because a
 rule of twice the spacing made global routing take the clock trunks three times the

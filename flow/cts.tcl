@@ -207,7 +207,8 @@ foreach entry $macro_clock_pins {
 # brings its registers nearest the mean.
 proc gate_sinks {gate} {
   set pins {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
+  set output [expr {[string match ICG* [[$gate getMaster] getName]] ? "GCLK" : "Y"}]
+  set pending [list [[$gate findITerm $output] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -235,62 +236,102 @@ proc sinks_mean {pins clock} {
   return [expr {$total / [llength $sample]}]
 }
 
+# Moves a gate's clock input up the buffer chain above it to the point that
+# brings its registers nearest the mean, and back where that is no nearer.
+proc move_gate_up {gate port mean} {
+  set pins [gate_sinks $gate]
+  set excess [expr {[sinks_mean $pins $port] - $mean}]
+  set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+  set net [[$gate findITerm $input] getNet]
+
+  # the chain of buffer outputs from the port down to the gate
+  set chain {}
+  set driver_net $net
+  while {1} {
+    set driver [$driver_net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] && $driver_net ne $net} {
+      # the root gate's own output, one level above its first buffer
+      lappend chain [list $driver_net [mid_arrival "[[$driver getInst] getName]/GCLK" $port]]
+      break
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    lappend chain [list $driver_net [mid_arrival "[$buffer getName]/Y" $port]]
+    set driver_net [[$buffer findITerm A] getNet]
+  }
+  if {[llength $chain] < 2} {
+    return
+  }
+  set now [lindex $chain 0 1]
+  set best [lindex $chain 0]
+  foreach link $chain {
+    if {abs([lindex $link 1] - ($now - $excess)) < abs([lindex $best 1] - ($now - $excess))} {
+      set best $link
+    }
+  }
+  if {[lindex $best 0] eq $net} {
+    return
+  }
+  set clock_pin [$gate findITerm $input]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  estimate_parasitics -placement
+  set after [expr {[sinks_mean $pins $port] - $mean}]
+  if {abs($after) >= abs($excess)} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set after $excess
+  }
+  puts [format "cts: %s registers %.1f ps from the mean, %.1f ps after moving its clock %.1f ps earlier" \
+    [$gate getName] $excess $after [expr {$now - [lindex $best 1]}]]
+}
+
 foreach port $clock_ports {
   set mean [mean_clock_arrival $port slow]
-  set free_gates {}
   foreach tap [tree_taps [[$block findBTerm $port] getNet]] {
     set net [lindex $tap 1]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend free_gates [list $net $inst]
+      if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      # a root gate, whose tree holds the unit gates, stays where the tree put it
+      set pins [gate_sinks $inst]
+      if {[llength $pins] && ![llength [lsearch -all -glob $pins *_icg/CLK]]} {
+        move_gate_up $inst $port $mean
       }
     }
   }
-  foreach entry $free_gates {
-    lassign $entry net gate
-    # a root gate, whose tree holds the unit gates, stays where the tree put it
-    set pins [gate_sinks $gate]
+}
+
+# The builder's delay buffers that balance a unit gate, or the registers of a
+# net that also feeds gates, against the rest of the tree overshoot with the
+# smaller buffers: the shader output registers sat 74 ps and the reset
+# controller's 104 ps after the registers' mean at SS, and 100 of the 247 port
+# registers missed the port-skew limit of 5% of the period (run r22). Every
+# unit gate and register group whose registers are more than 15 ps late moves
+# up its chain.
+foreach port $clock_ports {
+  set mean [mean_clock_arrival $port slow]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] && ![string match clkbuf_regs_* [$inst getName]]} {
+      continue
+    }
+    set pins [gate_sinks $inst]
     if {![llength $pins] || [llength [lsearch -all -glob $pins *_icg/CLK]]} {
       continue
     }
-    set excess [expr {[sinks_mean $pins $port] - $mean}]
-
-    # the chain of buffer outputs from the port down to the gate
-    set chain {}
-    set driver_net $net
-    while {1} {
-      set driver NULL
-      foreach iterm [$driver_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set buffer [$driver getInst]
-      lappend chain [list $driver_net [mid_arrival "[$buffer getName]/Y" $port]]
-      set driver_net [[$buffer findITerm A] getNet]
-    }
-    if {[llength $chain] < 2} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[sta::find_pin [lindex $pins 0]] vertices] 0]
+    if {![dict exists [::clock_arrival::at_vertex $vertex rise 1] $port]} {
       continue
     }
-    set now [lindex $chain 0 1]
-    set best [lindex $chain 0]
-    foreach link $chain {
-      if {abs([lindex $link 1] - ($now - $excess)) < abs([lindex $best 1] - ($now - $excess))} {
-        set best $link
-      }
+    if {[sinks_mean $pins $port] - $mean > 15.0} {
+      move_gate_up $inst $port $mean
     }
-    if {[lindex $best 0] ne $net} {
-      set clock_pin [$gate findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect [lindex $best 0]
-      estimate_parasitics -placement
-    }
-    puts [format "cts: %s registers %.1f ps from the mean, %.1f ps after moving its clock %.1f ps earlier" \
-      [$gate getName] $excess [expr {[sinks_mean $pins $port] - $mean}] [expr {$now - [lindex $best 1]}]]
   }
 }
 

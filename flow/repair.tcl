@@ -144,6 +144,56 @@ foreach clock {gpu_clk fabric_clk} {
   dict set means $clock [mean_clock_arrival $clock slow]
   dict set bounds $clock [expr {0.45 * 0.05 * [get_property [get_clocks $clock] period]}]
 }
+
+# A unit gate whose port registers stay late after the tree stage moved it to
+# the top of its chain takes the faster cells: its gate becomes ICGx4 and the
+# buffers below it BUFx12f, both LVT. The shader output registers on
+# u_replay.out_clk were 53 ps late at SS after the move, and one register
+# buffer each on the upper net slowed that net instead (run r22).
+set fast_gates [dict create]
+foreach pin $port_pins {
+  foreach clock {gpu_clk fabric_clk} {
+    set arrival [clock_pin_arrival $pin $clock]
+    if {$arrival eq "" || $arrival - [dict get $means $clock] <= [dict get $bounds $clock]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        dict set fast_gates $driver 1
+        break
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+set faster 0
+foreach gate [dict keys $fast_gates] {
+  if {[regexp {root_gate} [$gate getName]]} {
+    continue
+  }
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+        lappend pending [[$inst findITerm Y] getNet]
+        incr faster
+      }
+    }
+  }
+  puts "repair: [$gate getName] and its buffers take faster cells"
+}
+estimate_parasitics -placement
+puts "repair: [dict size $fast_gates] gates of late port registers, $faster buffers below them upsized"
 set first [dict create]
 set offsets [dict create]
 foreach pin $port_pins {
@@ -215,6 +265,38 @@ report_slack repair_before
 # Setup first, then hold. The margin covers the difference between the
 # placement estimate and the extracted figures; a wider one repaired
 # thousands of shift paths that were met (r10).
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+
+# Flops with setup to spare take the RVT flavour before hold repair. At SS
+# the RVT SDFHx1 is 23 ps slower from clock to output and needs 12 ps more
+# setup, and at FF its 8 ps later output covers much of the hold that buffers
+# would buy. A trial on the stitched database of run r22 that swapped 15,353
+# flops took this stage's hold buffers from 1,789 to 1,144. A flop is swapped
+# where every path into and out of it
+# keeps the setup margin with both of its ends swapped. The slacks are read
+# before any swap, since each swap would make the next reading a new update.
+set slower [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set room [expr {$::env(SETUP_MARGIN) + 35.0}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
+    continue
+  }
+  set data [sta::find_pin "[$inst getName]/D"]
+  set output [sta::find_pin "[$inst getName]/QN"]
+  if {$data eq "NULL" || $output eq "NULL"} {
+    error "repair: no timing pins on [$inst getName]"
+  }
+  if {[get_property $data slack_max] > $room && [get_property $output slack_max] > $room} {
+    lappend flops $inst
+  }
+}
+foreach inst $flops {
+  $inst swapMaster $slower
+}
+set flops_swapped [llength $flops]
+estimate_parasitics -placement
+puts "repair: $flops_swapped flops to RVT"
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 set before [llength [$block getInsts]]
 # Hold is repaired to 0 here and with the flow's margin on the global routes,

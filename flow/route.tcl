@@ -11,6 +11,9 @@ detailed_route \
   -output_drc $::env(BUILD_DIR)/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
+
+# wire pieces split on pins at the router's tile edges, joined and checked
+source flow/pin_access.tcl
 check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt
 
 # the routed database before the fillers, for a look after a failure

@@ -181,6 +181,16 @@ first global route. Area is the placed design area including the 14 macros.
      - n/a
      - n/a
      - 16,609
+   * - :doc:`r22-trial-layout-1.4`
+     - 8c58210
+     - sign-off of the first layout with the release 1.4 levers
+     - 77,150 (without fillers)
+     - +19.4 / 0
+     - +49.7 / 0
+     - -2.3 ps at SS (one input path), 2,492 hold buffers
+     - 0
+     - 0
+     - 16,328
 
 Other records:
 

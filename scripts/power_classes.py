@@ -467,6 +467,7 @@ def classify(netlist, lefs):
         (r"split\d+$", "flow buffers: load splitting (split)"),
         (r"wire\d+$", "flow buffers: long wires (wire)"),
         (r"load_slew\d+$", "flow buffers: load slew (load_slew)"),
+        (r"clone\d+$", "flow cells: gate cloning (clone)"),
         (r"input\d+$", "flow buffers: input ports (input)"),
         (r"output\d+$", "flow buffers: output ports (output)"),
         (r"scan_en_buffer_\d+_\d+$", "flow buffers: scan enable tree"),
@@ -553,7 +554,7 @@ def main():
              "clock tree: below the root gates", "clock tree: below gates on the free clock",
              "clock tree: macro clock buffers", "clock tree: slew and port-trim buffers", "clock gates",
              "registers", "logic", "hold buffers: input ports", "hold buffers: SRAM pins",
-             "hold buffers: scan Q to SI", "hold buffers: register to register", "flow buffers", "ties"]
+             "hold buffers: scan Q to SI", "hold buffers: register to register", "flow buffers", "flow cells", "ties"]
     sums = {}
     for name, row in rows.items():
         if row in ("fillers", "taps"):
