@@ -1700,6 +1700,30 @@ is driven from a register, except ``scan_out``.
      - 10 - 3 - 0.3 = 6.7 ns
 
 
+Hold repair and threshold recovery
+----------------------------------
+
+Hold is repaired after the tree and the scan stitch, to 0 on placement estimates, and
+again on the global routes with a margin of 9 ps, because detailed routing and extraction
+took up to 9.4 ps from the register paths' global-route figures at FF (run r22). The hold
+repairs may use ``HB4xp67_ASAP7_75t_R``, which gives twice the delay of ``BUFx2`` per
+unit of area at FF and three times per unit of energy (run r23); every other repair step
+keeps it barred. Before the first hold repair, every flop whose setup paths keep the
+margin with both of their ends slowed takes the RVT flavour of ``SDFHx1``, whose later
+output at FF covers much of the hold that buffers would buy. The repair, global-route and
+final sessions read the SDC after their parasitics, as sign-off does, so that the input
+budgets count from the same register.
+
+After detailed routing, wire pieces that the router split on a pin at a routing tile's
+edge are joined (``flow/pin_access.tcl``), since a later router session on the routed
+database would stop there with DRT-1231 (run r23). The recovery stage
+(``flow/recover.tcl``) then reads the routed database with its own extraction and swaps
+SLVT and LVT cells off the clock network to RVT where setup at SS keeps 10 ps, hold at SS
+and FF keeps the flow's 6 ps and slew stays 20% under its limit. A swap keeps the
+footprint and the pin shapes, so no wire moves and the extraction stays exact. Downsizing
+is left out, since it would need the changed cells' nets routed again for at most
+0.115 mW.
+
 ECO
 ---
 

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/recover.odb
+read_db $::env(BUILD_DIR)/hold_eco.odb
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib

@@ -51,7 +51,9 @@ STAGE_INPUTS_repair = $(FLOW_BUILD)/stitch.odb flow/repair.tcl flow/slack.tcl $(
 STAGE_INPUTS_groute = $(FLOW_BUILD)/repair.odb flow/groute.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_route = $(FLOW_BUILD)/groute.odb flow/route.tcl flow/pin_access.tcl
 STAGE_INPUTS_recover = $(FLOW_BUILD)/route.odb flow/route_spef.tcl flow/recover.tcl $(FLOW_SDC)
-STAGE_INPUTS_final = $(FLOW_BUILD)/recover.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)
+STAGE_INPUTS_hold_eco = $(FLOW_BUILD)/recover.odb flow/hold_eco.tcl flow/hold_eco_route.tcl flow/hold_eco_extract.tcl \
+  flow/pin_access.tcl flow/slack.tcl $(FLOW_SDC)
+STAGE_INPUTS_final = $(FLOW_BUILD)/hold_eco.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)
 
 STAGE_SETTINGS = $(PRIMS) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(HOLD_MARGIN) $(SETUP_MARGIN) \
   $(notdir $(SLOW_LIBS) $(TYPICAL_LIBS)) $(shell openroad -version 2>/dev/null)
@@ -77,10 +79,14 @@ STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLA
     -r $(FLOW_HOME)/util/def2stream.py >$(1)/$(2)_gds.log 2>&1
 # the router's wires are extracted in a session that writes only the SPEF
 STAGE_COMMAND_recover = $(call STAGE_COMMAND_openroad,route_spef) && $(call STAGE_COMMAND_openroad,recover)
+# the route and its extraction run only where the edit session changed nets
+STAGE_COMMAND_hold_eco = $(call STAGE_COMMAND_openroad,hold_eco) && \
+  { [ ! -f $(FLOW_BUILD)/hold_eco_placed.odb ] || \
+    { $(call STAGE_COMMAND_openroad,hold_eco_route) && $(call STAGE_COMMAND_openroad,hold_eco_extract); }; }
 STAGE_COMMAND_final = $(call STAGE_COMMAND_openroad,final) && $(call STREAM_GDS,$(FLOW_BUILD),final)
 
-.PHONY: synth floorplan scan taps pdn place cts stitch repair groute route recover final ir flow-ci FORCE
-synth floorplan scan taps pdn place cts stitch repair groute route recover final: %: $(FLOW_BUILD)/%.odb
+.PHONY: synth floorplan scan taps pdn place cts stitch repair groute route recover hold_eco final ir flow-ci FORCE
+synth floorplan scan taps pdn place cts stitch repair groute route recover hold_eco final: %: $(FLOW_BUILD)/%.odb
 # static IR drop of the routed layout at full load, from the workload's activity
 IR_ACTIVITY ?= $(POWER_RUNS)/power_workload/activity/activity.tcl
 IR_MACRO_VIEWS ?= build/views/macros

@@ -193,6 +193,107 @@ foreach gate [dict keys $fast_gates] {
   puts "repair: [$gate getName] and its buffers take faster cells"
 }
 estimate_parasitics -placement
+
+# Those registers were still 62 ps late with the faster cells (run r24), and
+# 248 ps early with their gate's clock taken beside the root gate. Their gate
+# therefore takes its clock beside the root gate through a chain of BUFx4f,
+# long enough to bring its registers nearest the mean. A unit gate's enable
+# is covered by the root gate's, so its registers see the same edges, and in
+# idle only the chain and the gate's clock pin toggle.
+proc gate_offset {gate clock} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  # the gate's port registers where it has any, since its tree is not balanced
+  set known [lmap pin $::port_pins {string map {\\ {}} $pin}]
+  set ports [lmap pin $pins {expr {[string map {\\ {}} $pin] in $known ? $pin : [continue]}}]
+  if {[llength $ports]} {
+    set pins $ports
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_pin_arrival $pin $clock]}]
+  }
+  return [expr {$total / [llength $pins] - [mean_clock_arrival $clock slow]}]
+}
+set chain_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set chain_index 0
+foreach gate [dict keys $fast_gates] {
+  if {[regexp {root_gate} [$gate getName]]} {
+    continue
+  }
+  set root ""
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set root $driver
+      break
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$root eq ""} {
+    continue
+  }
+  set clock gpu_clk
+  set before [gate_offset $gate $clock]
+  set original [[$gate findITerm CLK] getNet]
+  set feed [[$root findITerm CLK] getNet]
+  lassign [$gate getLocation] x y
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  estimate_parasitics -placement
+  set offset [gate_offset $gate $clock]
+  set length 0
+  while {$offset < -5.0 && $length < 24} {
+    set buffer [odb::dbInst_create $block $chain_master "clock_gate_chain_$chain_index"]
+    set chain_net [odb::dbNet_create $block "clock_gate_chain_net_$chain_index"]
+    $chain_net setSigType CLOCK
+    incr chain_index
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $chain_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $clock_pin disconnect
+    $clock_pin connect $chain_net
+    estimate_parasitics -placement
+    incr length
+    set last $offset
+    set offset [gate_offset $gate $clock]
+    if {$offset > 5.0 && abs($offset) > abs($last)} {
+      set input [[$buffer findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $chain_net
+      estimate_parasitics -placement
+      incr length -1
+      set offset $last
+      break
+    }
+  }
+  puts [format "repair: %s %.1f ps from the mean, %.1f ps beside %s through %d buffers" \
+    [$gate getName] $before $offset [$root getName] $length]
+}
+estimate_parasitics -placement
 puts "repair: [dict size $fast_gates] gates of late port registers, $faster buffers below them upsized"
 set first [dict create]
 set offsets [dict create]

@@ -418,7 +418,7 @@ def classify(netlist, lefs):
         unit[name] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0] if votes else "top"
 
     # chains of hold buffers, from the driver at the start to the loads at the end
-    hold = {name for name in instances if re.match(r"(hold\d+|eco_sram_hold_\d+)$", name)}
+    hold = {name for name in instances if re.match(r"(hold\d+|eco_sram_hold_\d+|hold_eco_\d+)$", name)}
     for name in hold:
         if kinds[name] != "BUF":
             fail(f"hold buffer {name} is a {instances[name]['master']}")

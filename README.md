@@ -21,25 +21,26 @@ pad on the M9 straps. Signal wires are not drawn. It is drawn by
 
 ## Status
 
-The design is **signed off** at release 1.3, commit bb16975. Release 1.3 is the layout of
-release 1.2 (ac304d1) with one ECO: every SRAM input check carries a margin of 10% of its
-view's constraint, and the 9 data inputs that missed it were mended by 8 threshold swaps
-and 3 buffers, with 6 nets routed again and nothing moved. Both sign-off configurations
-pass:
+The design is **signed off** at release 1.3, commit bb16975 (run r20), and the table
+below gives that release's figures. Release 1.3 is the layout of release 1.2 (ac304d1)
+with one ECO: every SRAM input check carries a margin of 10% of its view's constraint,
+and the 9 data inputs that missed it were mended by 8 threshold swaps and 3 buffers, with
+6 nets routed again and nothing moved. Both of its sign-off configurations pass:
 
     SIGNOFF PASS otley_vsr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS otley_vsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The first is the ECO's configuration (`signoff/otley_vsr_eco.toml`: both modes with the
-margin, the `[frozen]` check against the release database and the ECO's own goals, run
-r20), the second the release's (run r19, on the layout of ac304d1). Both ran in the
-project's own checkout, where the lock check compares the locked limits and passes. The
-release database in that build came from the clean-checkout build of run r17, whose
-stages matched this commit's inputs by content hash; the ECO, the sign-off runs, the own
-checks and the hand-off set were run on it, and no run of release 1.3 started from a
-clean checkout. CI from a fresh clone of bb16975 passed in 18 minutes. The releases and the
-runs that sign them off are listed in [runs/releases.rst](runs/releases.rst). Every
-figure below is from run r20 unless another run is named.
+The first is the ECO's configuration (both modes with the margin, the `[frozen]` check
+against the release database and the ECO's own goals, run r20), the second the
+release's (run r19, on the layout of ac304d1). No run of release 1.3 started from a clean
+checkout. The releases and the runs that sign them off are listed in
+[runs/releases.rst](runs/releases.rst). Release 1.3 and its ECO build from their own
+commit.
+
+Release 1.4, a new layout of the same RTL in the same floorplan that spends less
+standard-cell power and area, is in progress on this branch and is **not signed off**
+(see [Release 1.4](#release-14) below). Every figure in the next table is from run r20
+unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
