@@ -255,8 +255,10 @@ foreach gate [dict keys $fast_gates] {
   set clock gpu_clk
   set before [gate_offset $gate $clock]
   set original [[$gate findITerm CLK] getNet]
+  # the chain stands beside the root gate, so that the root's own input
+  # carries one short wire more, and its last net runs to the gate
   set feed [[$root findITerm CLK] getNet]
-  lassign [$gate getLocation] x y
+  lassign [$root getLocation] x y
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $feed
@@ -292,6 +294,9 @@ foreach gate [dict keys $fast_gates] {
   }
   puts [format "repair: %s %.1f ps from the mean, %.1f ps beside %s through %d buffers" \
     [$gate getName] $before $offset [$root getName] $length]
+}
+foreach clock {gpu_clk fabric_clk} {
+  dict set means $clock [mean_clock_arrival $clock slow]
 }
 estimate_parasitics -placement
 puts "repair: [dict size $fast_gates] gates of late port registers, $faster buffers below them upsized"
