@@ -381,9 +381,13 @@ or run.
        reference register when the SDC is read, and the flow reads it before the
        parasitics.
      - medium
-     - The release keeps 25 ps of hold margin on the input paths. The next layout change
-       reads the SDC after the parasitics.
-     - run r18 (three paths side by side in both views).
+     - Release 1.3 keeps 25 ps of hold margin on the input paths. The release 1.4 flow
+       reads the SDC after the parasitics in the repair, global-route and final sessions
+       and has no input margin. Its final view agrees with sign-off within 0.5 ps on the
+       20 worst hold endpoints of each mode and the three paths of run r18; its
+       global-route view reads them 3.4 to 21.3 ps optimistic, from the clock tree on
+       global-route parasitics, which its 9 ps hold margin and the hold ECO stage cover.
+     - run r18 (three paths side by side in both views); ``make hold-view`` (run r22).
    * - H4
      - ``make ir`` on a routed database read 86% whatever the load, and
        ``make layout-targets`` printed a port skew of 99.4 and 311.2 ps that nobody
@@ -405,5 +409,7 @@ or run.
      - medium
      - Every SRAM input check carries 10% of its constraint (5 ps) as a check derate
        (specification, Memories). The 9 data inputs that missed it were mended by an ECO
-       on the release database (specification, ECO).
-     - sign-off of the ECO configuration (run r20): hold +0.001 ps with the margin at FF.
+       on the release 1.3 database (specification, ECO). Since release 1.4 the margin
+       stands in the committed constraints and the flow repairs against it.
+     - sign-off of the ECO configuration (run r20): hold +0.001 ps with the margin at FF;
+       sign-off of the first release 1.4 layout (run r22) with the margin in both modes.

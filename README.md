@@ -103,6 +103,29 @@ The design is one flat level, so flat timing across a hierarchy does not arise. 
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
 [doc/power_ir.rst](doc/power_ir.rst).
 
+## Release 1.4
+
+Release 1.4 lays the frozen RTL out again in release 1.3's floorplan (same outline, macro
+places, pins and pin order, held by sign-off's `frozen` check against
+`signoff/release-1.3-floorplan.def`) to spend less standard-cell power and area. Its
+targets, set against release 1.3's run r20 and judged by `make own-checks`
+(`scripts/power_classes.py`) and by the goal in `signoff/otley_vsr.toml`:
+
+RELEASE14_TABLE
+
+The levers, each with its run record: the power and area of release 1.3 by class (r21);
+the SRAM check margin in both modes' committed constraints; the SDC read after the
+parasitics in every repair session and no blanket input hold margin; a clock tree of
+smaller branch buffers and 20-sink leaves, with late gates moved up their chains;
+`HB4xp67_ASAP7_75t_R` for hold repair and RVT flops before it (r23); a threshold
+recovery stage and a hold ECO stage on the routed database; and the cause of DRT-1231
+fixed by joining wire pieces split on pins (r23). The scan order inside leaf clusters was
+measured and left by location, since every failing hop joins two clusters (r23).
+
+Not done yet: `make signoff` of a clean checkout of the release commit, the `--release`
+run, the hand-off set of the new layout, and the removal of release 1.3's ECO stage from
+this branch.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off judge), with
@@ -118,18 +141,16 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 | `make bench` | lock, design and bench only |
 | `make macro-views` | the SRAM timing views that sign-off reads, without their power groups, in `build/views/macros` |
 | `make place` | synthesis, floorplan, scan swap, taps, grid and placement into `build/flow/` |
-| `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, then the release's final database, netlist, SPEF and GDS |
-| `make eco` | the SRAM-margin ECO on the release's routed database, in `build/eco`: swaps and buffers, incremental placement and routing, extraction and GDS, and each mode's constraints with the margin |
-| `make signoff` | the release to GDS, its whole sign-off run, the ECO and its whole sign-off run (both recorded in `runs/signoff.csv`), then the own checks and the hand-off set from the ECO's layout (hours, outside CI) |
+| `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, threshold recovery and the hold ECO on the routed database, then the final database, netlist, SPEF and GDS |
+| `make eco` | release 1.3's SRAM-margin ECO, meant for the routed database of its own commit bb16975; release 1.4's constraints carry the margin and its `make signoff` leaves the ECO out |
+| `make signoff` | the layout to GDS, its whole sign-off run (recorded in `runs/signoff.csv`), then the own checks and the hand-off set (hours, outside CI) |
 | `make handoff` | GDS, LEF, Liberty models of both modes at three corners (a `-max` and a `-min` file each), netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and sign-off's power and IR reports, gathered in `build/handoff` |
 | `make handoff-check` | reads the hand-off set back and fails beyond 2 ps of model optimism or 1 ps of constraint difference at any port, mode and corner; also the abstract against the layout, the GDS, netlist, scan description and reports |
-| `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, idle SRAM enables, SLVT share and port-register skew, IR maps |
+| `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, standard-cell power, area and hold buffers by class against release 1.4's targets, idle SRAM enables, SLVT share and port-register skew, IR maps, and the flow's hold view at global route and at the final stage against sign-off's |
 | `make ir` | static IR drop of the routed layout with the workload's activity (after `make power-runs` and `make macro-views`), failing above 2.4% at full load |
 | `make root-gate-proof` | the proofs of review row G5 (outside CI, about 20 minutes) |
 | `make model` | the two Murphi models (outside CI) |
 | `make picture PICTURE_STAGE=eco PICTURE_DB=build/eco/eco.odb` | the picture above |
 
 `build/` holds every result and may be a link to a cache folder; each stage
-reruns only when the content of its inputs changes. `make signoff` passes the ECO's
-paths to the own checks and the hand-off targets (`ECO_OWN`, `ECO_HANDOFF` in the
-Makefile).
+reruns only when the content of its inputs changes.
