@@ -191,6 +191,26 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,328
+   * - :doc:`r23-lever-trials`
+     - 8c58210
+     - trials of the hold cells, scan order, DRT-1231 and threshold recovery on release 1.3's databases
+     - as r20
+     - as r20
+     - as r20
+     - as r20
+     - n/a
+     - 0
+     - as r20
+   * - :doc:`r24-release-1.4-candidate`
+     - 8c58210
+     - the whole flow, threshold recovery and hold ECO, sign-off and own checks (layout of b6dcf0e)
+     - 76,354 (without fillers)
+     - +10.1 / 0
+     - +13.3 / 0
+     - +2.6 ps at FF, 1,344 hold buffers
+     - 0
+     - 0
+     - 16,358
 
 Other records:
 

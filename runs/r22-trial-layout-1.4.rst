@@ -1,7 +1,7 @@
 r22: the first layout with the release 1.4 levers
 =================================================
 
-The RTL of release 1.3 (8c58210) was laid out again with the flow of commit d15a36b,
+The RTL of release 1.3 (8c58210) was laid out again with the flow of commit 4e24e46,
 from synthesis to the final stage at 8 threads, and the whole sign-off configuration ran
 on the result (``signoff run signoff/otley_vsr.toml -j 8``, not recorded). Synthesis gave
 the same netlist as release 1.3's, apart from the source paths in its attributes. The

@@ -111,7 +111,22 @@ places, pins and pin order, held by sign-off's `frozen` check against
 targets, set against release 1.3's run r20 and judged by `make own-checks`
 (`scripts/power_classes.py`) and by the goal in `signoff/otley_vsr.toml`:
 
-RELEASE14_TABLE
+| target (against release 1.3, run r20) | bound | release 1.3 | release 1.4 candidate, run r24 |
+|---|---|---|---|
+| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 24.46 mW, pass |
+| sign-off `power_mw` (with the macros) | at most 60.16 mW | 61.55 mW | 58.27 mW, pass (`goals`) |
+| standard-cell area | at most 11,623 um² (3% below 11,983.6) | 11,983.6 um² | 11,733.4 um² (2.1% below), **miss** |
+| hold buffers | at most 2,343 | 4,689 | 1,344, pass |
+| setup at SS, hold at SS and FF, both modes, SRAM margin in the constraints | at least 0 | met with the ECO's constraints | +10.1 ps setup, +2.6 ps hold at FF, pass |
+| idle and replay-only power | 15% and 45% of full load | 6.4% and 34.3% | 6.1% and 34.5%, pass |
+| SRAM enables in idle, SLVT share, IR at 1.25 times | none, 25%, 3% | pass | none, 2.65%, 2.13% VDD / 1.75% VSS, pass |
+| port-register skew, clock slew | 45.5 ps at gpu_clk, 60 ps at TT | 18.8 ps, 28.8 ps | 40.6 ps pass; clock slew 61.4 ps on 6 pins, **miss** |
+| signal slew | 0.32 ns | 0.316 ns | 0.349 ns on one 88-pin net, **miss** |
+| equivalence to the netlist and the RTL | proved | proved | 231 registers differ, **miss** (the shader output gate fed beside the root gate) |
+| routing, DRC, LVS, frozen floorplan | pass | pass | pass |
+| scan shift, four-state, coverage, mutants | pass | pass | pass |
+| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final within 0.3 ps; global route 3.4 to 11.6 ps optimistic, **miss** |
+| hand-off read-back | within its bounds | pass | not run on this layout |
 
 The levers, each with its run record: the power and area of release 1.3 by class (r21);
 the SRAM check margin in both modes' committed constraints; the SDC read after the
@@ -122,9 +137,13 @@ recovery stage and a hold ECO stage on the routed database; and the cause of DRT
 fixed by joining wire pieces split on pins (r23). The scan order inside leaf clusters was
 measured and left by location, since every failing hop joins two clusters (r23).
 
-Not done yet: `make signoff` of a clean checkout of the release commit, the `--release`
+Run r24 (layout of b6dcf0e) is the candidate: sign-off gives SIGNOFF FAIL with 25 checks
+passed and equiv, rtl, clocks and electrical failed, each listed in `signoff/pending`
+with its cause and the fix that the next layout makes. Not done yet: those fixes, the
+area target, a `make signoff` of a clean checkout of the release commit, the `--release`
 run, the hand-off set of the new layout, and the removal of release 1.3's ECO stage from
-this branch.
+this branch. The picture of the r24 layout is `doc/figures/final.jpg`
+(`make picture PICTURE_STAGE=final PICTURE_DB=build/flow/final.odb`).
 
 ## Tools
 
