@@ -1399,13 +1399,15 @@ after the registers' mean at SS up its buffer chain, to the point that brings th
 nearest the mean, and keeps a move only where it does. The ingress input gate, on the
 always-on clock, is moved the same way in either direction. The stage then upsizes, one
 size a round, every clock buffer whose output or whose registers' clock pins see more
-than 45 ps at SS on placement estimates, and a register whose clock pin still sees more
-gets a clock buffer of its own beside it. The limit is 60 ps at TT after routing, and
-TT slews are about 0.74 of SS ones on this tree, so the bound leaves about 25 ps for the
-routed wires. Before timing repair, every port register more than 20 ps from the
-registers' mean arrival at SS is moved in up to three steps: a late one gets its own
-buffer fed one tree level higher (and higher again), an early one a buffer of its own on
-its net. The limit is 5% of the period (45.5 ps at ``gpu_clk``). The SRAM clock pins are
+than 40 ps at SS on placement estimates, and a register whose clock pin still sees more
+gets a clock buffer of its own beside it. The limit is 60 ps at TT after routing. TT
+slews are about 0.74 of SS ones on this tree, but a bound of 45 ps left 6 clock pins at
+61.4 ps after routing (run r24). Before timing repair, the gate of port registers that
+are still late takes ``ICGx4`` and ``BUFx12f`` cells below it, and then its clock from the
+root gate's output through a chain of ``BUFx4f`` sized to bring them to the mean. Every
+port register more than 20 ps from the registers' mean arrival at SS is then moved in up
+to three steps: a late one gets its own buffer fed one tree level higher (and higher
+again), an early one a buffer of its own on its net. The limit is 5% of the period (45.5 ps at ``gpu_clk``). The SRAM clock pins are
 taken off the tree and hung on the gated register tree with a target of 50 ps ahead of
 the registers. Their input paths have setup slack to spare and gain that much hold
 margin, which keeps hold buffers off the 1,864 macro inputs, and their read paths gain

@@ -339,9 +339,10 @@ foreach port $clock_ports {
 # clock pin, are upsized one size a round. The clock pins' limit is 60 ps at
 # TT after routing. Release 1.3's tree, held to 38 ps at SS on placement
 # estimates, read 28.8 ps at TT routed (run r20), and TT slews are about 0.74
-# of SS ones on this tree (run r22), so 45 ps at SS leaves about 25 ps.
+# of SS ones on this tree (run r22). A bound of 45 ps at SS still left 6
+# record pipeline pins at 61.4 ps at TT after routing (run r24), so it is 40.
 set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set slew_bound 45.0
+set slew_bound 40.0
 set upsized 0
 for {set round 0} {$round < 3} {incr round} {
   set sink_slews [dict create]

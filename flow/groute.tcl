@@ -58,8 +58,9 @@ report_slack route_global
 # margin covers the extracted wires, which put 52 pins 5% over the 0.32 ns
 # limit at FF after a repair without one, and 9 pins up to 0.328 ns at SS
 # after a repair with a 15% margin (run r14), so extraction reads up to 20%
-# above the global-route estimate on long nets
-repair_design -slew_margin 25
+# above the global-route estimate on long nets. With 25% one 88-pin net of
+# the R FIFO read 0.349 ns at FF after routing (run r24).
+repair_design -slew_margin 35
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # The hold margin here is 3 ps wider than after the tree: with the stage's
 # own margin one shift path (scan_in[0] to a W FIFO word) missed by 0.8 ps

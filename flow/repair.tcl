@@ -38,7 +38,7 @@ set_false_path -from [get_ports scan_en]
 # in the functional mode. Each port register more than 45% of that
 # limit off the mean at SS on placement estimates is moved before the
 # repairs, in up to three steps. A step is kept only where it brings the
-# register nearer the mean and its clock pin stays under 45 ps of slew (the
+# register nearer the mean and its clock pin stays under 40 ps of slew (the
 # tree stage's bound). The scan enable, the scan mode and the resets reach
 # every register or a synchronizer and make no port path.
 proc clock_pin_arrival {pin clock} {
@@ -194,12 +194,11 @@ foreach gate [dict keys $fast_gates] {
 }
 estimate_parasitics -placement
 
-# Those registers were still 62 ps late with the faster cells (run r24), and
-# 248 ps early with their gate's clock taken beside the root gate. Their gate
-# therefore takes its clock beside the root gate through a chain of BUFx4f,
-# long enough to bring its registers nearest the mean. A unit gate's enable
-# is covered by the root gate's, so its registers see the same edges, and in
-# idle only the chain and the gate's clock pin toggle.
+# Those registers were still 62 ps late with the faster cells (run r24). Their
+# gate therefore takes its clock from the root gate's output, one buffer above
+# the tree's first level, through a chain of BUFx4f where that brings its
+# registers nearer the mean. Fed from the root gate's input, as in run r24,
+# they lost the root gate's enable and failed the equivalence checks.
 proc gate_offset {gate clock} {
   set pins {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -255,9 +254,9 @@ foreach gate [dict keys $fast_gates] {
   set clock gpu_clk
   set before [gate_offset $gate $clock]
   set original [[$gate findITerm CLK] getNet]
-  # the chain stands beside the root gate, so that the root's own input
-  # carries one short wire more, and its last net runs to the gate
-  set feed [[$root findITerm CLK] getNet]
+  # the chain stands beside the root gate, so that the root's output carries
+  # one short wire more, and its last net runs to the gate
+  set feed [[$root findITerm GCLK] getNet]
   lassign [$root getLocation] x y
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
@@ -340,7 +339,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [dict get $offsets $pin] clock offset
     set arrival [clock_pin_arrival $pin $clock]
     set slew [get_property [sta::find_pin $pin] slew_max]
-    if {$arrival eq "" || abs($arrival - [dict get $means $clock]) >= abs($offset) || $slew > 45.0} {
+    if {$arrival eq "" || abs($arrival - [dict get $means $clock]) >= abs($offset) || $slew > 40.0} {
       {*}$undo
       incr undone
     } else {
