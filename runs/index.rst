@@ -211,6 +211,16 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,358
+   * - :doc:`r25-fixes-for-r24`
+     - 8c58210
+     - clock tree to detailed route with r24's fixes (1558b0e); stopped in threshold recovery
+     - not counted
+     - +1.0 / 0 (routed, flow's view)
+     - not read
+     - +0.4 ps at FF (routed, flow's view)
+     - 0
+     - 0
+     - 16,400
 
 Other records:
 

@@ -140,8 +140,11 @@ measured and left by location, since every failing hop joins two clusters (r23).
 Run r24 (layout of b6dcf0e) is the candidate: sign-off gives SIGNOFF FAIL with 25 checks
 passed and equiv, rtl, clocks and electrical failed, each listed in `signoff/pending`
 with its cause. Commit 1558b0e puts the fix of each into the flow (the gate's chain from
-the root gate's output, clock pins to 40 ps at SS, a 35% slew margin at global route);
-no layout has been built with them yet. Not done yet: that layout, the area target, a `make signoff` of a clean checkout of the release commit, the `--release`
+the root gate's output, clock pins to 40 ps at SS, a 35% slew margin at global route).
+Run r25 built that flow up to detailed routing, with no slew violation left, and then
+stopped in the threshold-recovery stage, because the routed layout came with only
++1.0 ps of setup; no final layout or sign-off came of it. Not done yet: a layout that
+keeps r24's setup with the fixes, the area target, a `make signoff` of a clean checkout of the release commit, the `--release`
 run, the hand-off set of the new layout, and the removal of release 1.3's ECO stage from
 this branch. The picture of the r24 layout is `doc/figures/final.jpg`
 (`make picture PICTURE_STAGE=final PICTURE_DB=build/flow/final.odb`).
