@@ -43,8 +43,8 @@ picture: $(PICTURE_DB)
 
 # The release layout to GDS in build/flow, its whole sign-off run (recorded in
 # runs/signoff.csv), the own checks and the hand-off set. Takes hours, outside
-# CI. The SRAM-margin ECO of release 1.3 builds from its own commit; its margin
-# is in the committed constraints since release 1.4.
+# CI. The SRAM-margin ECO of release 1.3 builds from that release's commit
+# (bb16975); the margin is in the committed constraints since release 1.4.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff handoff
 signoff: macro-views

@@ -771,11 +771,9 @@ kit's macros have no layout, so they are empty cells in the GDS.
 
 Every setup and hold check at an SRAM input (data, address, write mask, read and write
 enables, in both modes and at every corner) also carries a margin of 10% of its view's
-constraint, 5 ps of the flat 50 ps, set as a check derate in ``eco/sram_margin.sdc``.
-The margin holds from the ECO on the release database onwards, and the hand-off
-constraints carry it. A top that times the block flat must read that file with the
-block's constraints, or it will time the SRAM inputs 5 ps more optimistically than
-sign-off did.
+constraint, 5 ps of the flat 50 ps, set as a check derate in the constraints of both
+modes. The flow repairs against it and the hand-off constraints carry it, so a top that
+times the block flat with the block's constraints times the SRAM inputs as sign-off did.
 
 .. list-table::
    :header-rows: 1

@@ -1721,7 +1721,11 @@ edge are joined (``flow/pin_access.tcl``), since a later router session on the r
 database would stop there with DRT-1231 (run r23). The recovery stage
 (``flow/recover.tcl``) then reads the routed database with its own extraction and swaps
 SLVT and LVT cells off the clock network to RVT where setup at SS keeps 10 ps, hold at SS
-and FF keeps the flow's 6 ps and slew stays 20% under its limit. A swap keeps the
+and FF keeps the flow's 6 ps and slew stays 20% under its limit. The swaps go in batches
+by slack, loosest first. An endpoint already under a bound may lose at most 0.05 ps: a
+batch's swaps on the nets of its path and on the clock networks of its launch, capture
+and port-reference registers are put back until it holds, and where none is found there
+the whole batch is put back. A swap keeps the
 footprint and the pin shapes, so no wire moves and the extraction stays exact. Downsizing
 is left out, since it would need the changed cells' nets routed again for at most
 0.115 mW.
@@ -1729,54 +1733,19 @@ is left out, since it would need the changed cells' nets routed again for at mos
 ECO
 ---
 
-A change to a released layout is made as an ECO on its routed database. The release's
-RTL, constraints and flow scripts stay as they are, so ``make`` still rebuilds the
-release database exactly, and the ECO's scripts and constraint additions live in
-``eco/``. ``make eco`` reads the release's ``final.odb`` and its extraction
-``final.spef`` and writes its own database, netlist, SPEF and GDS in ``build/eco``, with
-each mode's constraints and the ECO's additions joined in ``build/eco/constraints``. The
-ECO has a sign-off configuration of its own (``signoff/otley_vsr_eco.toml``) with the
-same locked limits, both modes under the ECO's constraints, and a ``[frozen]`` table that
-keeps the ports, pins, pin order, outline, clock tree, placement and logic of the
-release. Only added buffers and cell sizes may then differ.
+A change to a released layout is made as an ECO stage on its routed database, built from
+the release's own commit, so that the release's RTL, constraints and flow scripts stay as
+they are and ``make`` still rebuilds the release database exactly. The ECO has a sign-off
+configuration of its own with the same locked limits and a ``[frozen]`` table that keeps
+the ports, pins, pin order, outline, clock tree, placement and logic of the release.
 
-The SRAM check margin (`Memories`_) is the first such ECO. It runs in three sessions.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Session
-     - Script
-     - Work
-   * - edit
-     - ``eco/sram_margin.tcl``
-     - Reads the release database, its SPEF and then the constraints with the margin,
-       as sign-off reads them. Every SRAM input whose hold slack is below 0 at either
-       corner is mended. The buffers and inverters in front of the pin are swapped to
-       a slower threshold flavour, from the pin back, until its slack reaches a guard
-       of 1 ps. A swap keeps the footprint and the pin shapes, so no wire changes and
-       the extraction stays exact. A pin that is still short takes one
-       ``BUFx2_ASAP7_75t_R`` 2 um west of it. The fillers within 3 um of a new buffer
-       are removed, every other cell is locked, and detailed placement puts the buffer
-       in a free site. The global router follows the edits incrementally, so that only
-       the nets whose pins changed lose their wires and get new guides.
-   * - route
-     - ``eco/route.tcl``
-     - Detailed route with every other net's wires and guides in place. With wires
-       present, the router's first three passes route only the nets without wires, and
-       later passes repair markers. When the router stops at a pin without an access
-       point on a net that the ECO did not touch (DRT-1231), that net loses its wire
-       and the route runs again in a new session, since the router's state after a
-       failed run is stale. Up to three attempts are made. Fillers then close the gaps.
-   * - extract
-     - ``eco/extract.tcl``
-     - Extraction, the SPEF of the ECO and the slack of both corners.
-
-On the release layout of ac304d1, 9 SRAM data inputs missed hold with the margin, at worst
-by 4.0 ps at FF in both modes. Threshold swaps of 8 placement buffers mended 6 of them,
-and 3 pins took a buffer each, since their paths had no further buffer or inverter with a
-slower flavour. 5 nets lost their wires, and the router freed one more at a pin without
-an access point. The route ended with 0 markers in its second pass.
+Release 1.3 was such an ECO: the SRAM check margin (`Memories`_) on the layout of
+ac304d1, in ``eco/`` and ``signoff/otley_vsr_eco.toml`` of commit bb16975, where
+``make eco`` builds it. On that layout 9 SRAM data inputs missed hold with the margin, at
+worst by 4.0 ps at FF in both modes; threshold swaps of 8 placement buffers mended 6 of
+them and 3 pins took a buffer each. Since release 1.4 the margin is in the committed
+constraints of both modes, so the flow repairs against it, and the ECO stage is no longer
+part of the tree.
 
 Test and power
 --------------

@@ -131,11 +131,11 @@ proc swap {inst flavour} {
 }
 
 # Endpoints under a bound keep their slack. A swap can still reach one from
-# beside its path, through a load on one of its nets or a register on its
-# clock leaf net, which the checks through the cell do not see. Such an
-# endpoint may lose 0.05 ps where it stays at or above zero, because lighter
-# clock leaf nets move the launch edge by a few hundredths of a picosecond
-# and putting back every register on them would cost far more power.
+# beside its path, through a load on one of its nets or a register on the
+# clock network of its launch or capture register, or of the reference
+# register of a port's budget, which the checks through the cell do not see.
+# Such an endpoint may lose 0.05 ps where it stays at or above zero: a swap
+# on a clock net moves an edge by a few hundredths of a picosecond.
 proc slack_floor {key bound} {
   if {![dict exists $::reference $key]} {
     return [expr {$bound - 0.05}]
@@ -163,15 +163,73 @@ foreach entry [endpoints_under] {
   dict set reference [lindex $entry 0] [lindex $entry 2]
 }
 
-# the swapped cells on the nets of a path and of its end's clock pins
+# The nets of the clock network that reach a pin, back to the clock port:
+# each driver's clock inputs are followed, so a clock gate's enable is not.
+set clock_net_cache [dict create]
+proc clock_nets_to {pin} {
+  set key [get_full_name $pin]
+  if {[dict exists $::clock_net_cache $key]} {
+    return [dict get $::clock_net_cache $key]
+  }
+  set nets [dict create]
+  set todo [list $pin]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    if {[dict exists $seen [get_full_name $current]] || [$current is_top_level_port] || [$current net] eq "NULL"} {
+      continue
+    }
+    dict set seen [get_full_name $current] 1
+    set net [$current net]
+    dict set nets $net 1
+    foreach other [sta::net_pins $net] {
+      if {[$other is_top_level_port] || [sta::pin_direction $other] ne "output"} {
+        continue
+      }
+      foreach input [get_pins -of_objects [$other instance]] {
+        if {[sta::pin_direction $input] eq "input" && [sta::is_clock $input]} {
+          lappend todo $input
+        }
+      }
+    }
+  }
+  set nets [dict keys $nets]
+  dict set ::clock_net_cache $key $nets
+  return $nets
+}
+
+# A port's budget is set against the clock arrival at a reference register
+# (at_mean_arrival in the constraints), so a path from or to a port also
+# depends on the clock network that reaches that register.
+set reference_nets {}
+foreach name [array names ::clock_arrival::chosen] {
+  lappend reference_nets {*}[clock_nets_to $::clock_arrival::chosen($name)]
+}
+puts [format "recover: %d reference registers, %d nets on their clock paths" \
+  [llength [array names ::clock_arrival::chosen]] [llength $reference_nets]]
+
+# The swapped cells on the nets of a path, and on the clock networks of its
+# launch and capture registers: a cell there changes the path's slack
+# through a pin capacitance on one of those nets.
 proc cells_beside {pins} {
   set nets [dict create]
-  set last [lindex $pins end]
-  if {![$last is_top_level_port]} {
-    foreach pin [get_pins -of_objects [$last instance]] {
-      if {[sta::is_clock $pin]} {
-        lappend pins $pin
+  set ports 0
+  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
+    if {[$pin is_top_level_port]} {
+      set ports 1
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects [$pin instance]] {
+      if {[sta::pin_direction $clock_pin] eq "input" && [sta::is_clock $clock_pin]} {
+        foreach net [clock_nets_to $clock_pin] {
+          dict set nets $net 1
+        }
       }
+    }
+  }
+  if {$ports} {
+    foreach net $::reference_nets {
+      dict set nets $net 1
     }
   }
   foreach pin $pins {
@@ -251,21 +309,41 @@ foreach threshold $thresholds {
   dict for {inst entry} $kept {
     dict set swapped $inst [lindex $entry 0]
   }
-  # endpoints that the batch reached from beside their paths
+  # Endpoints that the batch reached from beside their paths. Where an
+  # endpoint stays under its floor with no swapped cell found beside it, the
+  # whole batch is put back, once.
+  set batch_back 0
   while 1 {
     set beside 0
+    set unexplained {}
     foreach entry [endpoints_under] {
       lassign $entry key bound slack pins
       if {$slack >= [slack_floor $key $bound]} {
         continue
       }
+      set found 0
       foreach inst [cells_beside $pins] {
+        if {[dict exists $swapped $inst]} {
+          swap $inst [lindex [dict get $candidates $inst] 1]
+          dict unset swapped $inst
+          incr beside
+          incr found
+        }
+      }
+      if {!$found} {
+        lappend unexplained [format "%s at %.3f ps" $key $slack]
+      }
+    }
+    if {!$beside && [llength $unexplained] && !$batch_back} {
+      set batch_back 1
+      foreach inst [dict keys $kept] {
         if {[dict exists $swapped $inst]} {
           swap $inst [lindex [dict get $candidates $inst] 1]
           dict unset swapped $inst
           incr beside
         }
       }
+      puts [format "recover: batch %d put back whole (%d cells): no swapped cell beside %s" $batch_index $beside [join $unexplained ", "]]
     }
     if {!$beside} {
       break
