@@ -1,9 +1,11 @@
 Otley-VSR power and IR report
 =============================
 
-Every figure here is sign-off's, measured on the routed layout of run r17 (ac304d1)
-unless a row names another run. Power is the typical corner's, with the activity of the
-testbench run named and the extracted parasitics of the layout.
+Every figure in the first three sections is sign-off's, measured on the routed layout of
+release 1.4 (commit 0df99e1, run r27, built from a clean checkout; run r26 read the same
+figures on the working build). Later sections name the run and layout that they come
+from. Power is the typical corner's, with the activity of the testbench run named and
+the extracted parasitics of the layout.
 
 Power
 -----
@@ -18,64 +20,135 @@ Power
      - macros
      - clock network
    * - full load (``test=workload``)
-     - 27.73 mW
+     - 25.14 mW
      - 100%
      -
      - 33.81 mW
-     - 8.47 mW
+     - 7.00 mW
    * - replay only (``test=replay``)
-     - 9.51 mW
-     - 34.3%
+     - 8.48 mW
+     - 33.7%
      - 45%
      - 33.60 mW
-     - 3.96 mW
+     - 3.30 mW
    * - idle (``test=idle``)
-     - 1.77 mW
-     - 6.4%
+     - 1.40 mW
+     - 5.6%
      - 15%
      - 33.60 mW
-     - 1.05 mW
+     - 0.81 mW
 
 The macro column is the specification's full-load figure for each macro (33.6 mW in
 all), which sign-off adds whatever the macros' activity, plus the switching of the nets
 that they drive. The macros have typical views only, so their figures, and the totals
-with them, are estimates. Of the 1.77 mW of standard-cell idle power, 1.05 mW is the
-clock network ahead of the root gates and in the always-on group, 0.60 mW the registers
-and 0.12 mW combinational logic. Sign-off read the activity of 100% of the 292,361 pins
-in each run. No SRAM chip, read or write enable toggles in the idle run (28 enable pins
-of the 14 macros, ``scripts/idle_sram_enables.py``).
+with them, are estimates. Sign-off's ``power_mw`` at full load is 58.95 mW, under the
+release's goal of 60.16 mW. Sign-off read the activity of 100% of the 286,149 pins in
+each run. No SRAM chip, read or write enable toggles in the idle run (28 enable pins of
+the 14 macros, ``scripts/idle_sram_enables.py``).
 
-The idle share was 19.0% on the r13 layout (5.24 of 27.52 mW), with 1.73 mW in flops on
-ungated clocks and 2.23 mW in the clock trunks ahead of the unit gates. The root clock
-gates (specification, Root clock gates) stop both while the block is idle.
+Release 1.3 (run r20, the layout of ac304d1 with its SRAM-margin ECO) drew 27.73 mW of
+standard-cell power at full load, 9.51 mW in replay only and 1.77 mW idle.
+
+Power and area by class, release 1.3 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_classes.py`` (``make power-classes``) sorts sign-off's per-instance power
+of the workload run by class from the final netlist and the cells' LEF sizes, and
+reproduces sign-off's standard-cell total exactly. Release 1.3's figures are from run
+r21 on the database of run r20; release 1.4's from run r27. Ties (23 cells, 1.0 um²,
+no power) are counted in the totals only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3 cells
+     - release 1.4 cells
+     - release 1.3 um²
+     - release 1.4 um²
+     - release 1.3 mW
+     - release 1.4 mW
+   * - clock tree buffers and gates
+     - 2,697
+     - 2,463
+     - 593.4
+     - 422.2
+     - 8.468
+     - 6.997
+   * - registers
+     - 15,807
+     - 15,807
+     - 5,761.8
+     - 5,761.8
+     - 9.923
+     - 9.457
+   * - logic
+     - 51,625
+     - 51,625
+     - 4,859.7
+     - 4,861.0
+     - 4.809
+     - 4.590
+   * - hold buffers
+     - 4,689
+     - 1,339
+     - 341.9
+     - 136.5
+     - 0.666
+     - 0.150
+   * - other flow buffers and cells
+     - 4,790
+     - 5,262
+     - 425.6
+     - 592.7
+     - 3.863
+     - 3.949
+   * - standard cells
+     - 79,631
+     - 76,519
+     - 11,983.6
+     - 11,775.3
+     - 27.731
+     - 25.141
+
+Standard-cell power fell 9.3% (target 5%), the hold buffers 71% (target 50%), and the
+standard-cell area 1.74%, short of the 3% target. The clock tree (smaller branch
+buffers, 20-sink leaves, gates moved up their chains) and the hold cells
+(``HB4xp67_ASAP7_75t_R``, RVT flops before hold repair, no blanket input margin) gave
+back 376 um², and the other flow buffers took 167 um² of it: 532 load-slew buffers at
+global route (16 in release 1.3), 378 of them ``BUFx16f`` on the nets of the scan-enable
+tree's 64-pin leaves, and 174 long-wire buffers (40). The threshold recovery stage on
+the routed database took 8,553 cells to a higher threshold; SLVT is 2.6% of the cells.
 
 Static IR drop
 --------------
 
 Sign-off's ``ir`` check analyses each rail at the power of its own ``power`` check, fed
 over the block's supply pins on M9, which are the strap lengths under the chip's 25 um
-bump pads. On the r17 layout it reads:
+bump pads. On the release 1.4 layout it reads:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - at full load, 61.55 mW
+     - at full load, 58.95 mW
      - worst point
      - at 1.25 times full load
      - limit at full load
    * - VDD
-     - 1.75% (12.2 mV)
+     - 1.73% (12.1 mV)
      - ``clock_macro_buffer_11`` (101.9, 139.1 um), mid macro band
-     - 2.18% (15.3 mV)
+     - 2.16% (15.1 mV)
      - 2.4%
    * - VSS
-     - 1.41% (9.9 mV)
+     - 1.40% (9.8 mV)
      - ``clock_macro_buffer_9`` (148.4, 139.3 um)
-     - 1.76% (12.3 mV)
+     - 1.75% (12.3 mV)
      - 2.4%
 
-The limit at 1.25 times full load is 3%, which leaves 0.82 points on VDD and 1.24 on VSS.
+The limit at 1.25 times full load is 3%, which leaves 0.84 points on VDD and 1.25 on VSS.
+Release 1.3 read 1.75% and 1.41% at full load (61.55 mW), and 2.18% and 1.76% at 1.25
+times, at the same points.
 
 Power that sign-off analyses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +346,7 @@ its place and named by rail, the worst point is crossed, and the title gives the
 drop and its margin to 3%. The script fails on a missing or unreadable voltage, bump or
 report file (seen on a voltage file with a non-numeric coordinate, a missing file, a
 bump line of two fields, a missing ``report.json`` and a file without the ``Voltage``
-column).
+column). The maps below are release 1.4's (run r27).
 
 .. image:: figures/ir_vdd.png
 

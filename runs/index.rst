@@ -221,6 +221,17 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,400
+   * - :doc:`r26-release-1.4-layout`
+     - 8c58210
+     - r25's routed database through the corrected recovery stage (83c7137) to GDS;
+       whole sign-off with ``--release``
+     - 76,519 standard cells
+     - +1.7 / 0 (sign-off)
+     - met (sign-off)
+     - +0.45 ps at FF, 1,339 hold buffers
+     - 0
+     - 0
+     - 16,400
 
 Other records:
 

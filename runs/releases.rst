@@ -42,3 +42,17 @@ release commit.
      - SIGNOFF PASS for both configurations, 29 passed each
      - a margin of 10% on every SRAM input check, made as an ECO: 8 threshold swaps and 3
        buffers, 6 nets routed again
+   * - 1.4
+     - 0df99e1
+     - 0df99e1 (flow of 83c7137 with the pending list emptied)
+     - :doc:`r27-release-1.4`
+     - RELEASE_VERDICT
+     - a new layout of the same RTL in release 1.3's floorplan: the SRAM margin in the
+       constraints, the constraints read after the parasitics, a smaller clock tree,
+       ``HB4xp67`` hold cells and RVT flops, threshold recovery and a hold ECO stage on
+       the routed database; standard-cell power 25.14 mW (27.73), 1,339 hold buffers
+       (4,689), area 11,775.3 um² (11,983.6)
+
+Release 1.4 is the first release whose sign-off run started from a clean checkout
+(``make signoff`` in a fresh clone of its commit, with ``build/`` empty), followed by a
+``--release`` run with an empty pending list.
