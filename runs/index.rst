@@ -232,6 +232,16 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,400
+   * - :doc:`r27-release-1.4`
+     - 8c58210
+     - clean checkout of 0df99e1, ``make signoff`` and ``--release`` (in progress)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Other records:
 

@@ -29,7 +29,10 @@ sign-off run is r27, `make signoff` of a clean checkout of 0df99e1 followed by a
 build. The releases and their runs are listed in [runs/releases.rst](runs/releases.rst);
 each release builds from its own commit (release 1.3's ECO stage from bb16975).
 
-RELEASE_RUN_STATUS
+Run r27 was started on 2026-12-26 at 02:52 UTC; until its record in runs/ gives its
+verdict, the release rests on run r26:
+
+    SIGNOFF PASS otley_vsr: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Every figure in the next table is from run r26 (the working build of 0df99e1's flow)
 unless another run is named; run r27 rebuilds the same layout from a clean checkout.
