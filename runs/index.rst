@@ -235,13 +235,13 @@ first global route. Area is the placed design area including the 14 macros.
    * - :doc:`r27-release-1.4`
      - 8c58210
      - clean checkout of 0df99e1, ``make signoff`` and ``--release`` (in progress)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
 
 Other records:
 
