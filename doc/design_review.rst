@@ -364,7 +364,7 @@ or run.
        load only.
      - ``make handoff-check`` fails beyond 2 ps of optimism; it failed on the r17 model
        (385.3 ps at ``gpu_rst_n``) and passes within 0.1 ps on the new set (runs r19 and
-       r20).
+       r20) and on release 1.4's layout (run r26).
    * - H2
      - The hand-off SDCs time the layout up to 37.2 ps (func) and 93.6 ps (shift) away
        from the committed constraints, because they carry the mean arrival where the
@@ -374,7 +374,7 @@ or run.
      - The hand-off SDCs carry both arrivals of the reference register, and shift is
        timed with clock-gate views that pass the clock with ``scan_en`` at 1.
      - ``make handoff-check`` fails beyond 1 ps; it failed on the r17 SDC (-37.2 ps at
-       ``sts_idle``) and passes within 0.1 ps (runs r19 and r20).
+       ``sts_idle``) and passes within 0.1 ps (runs r19, r20 and r26).
    * - H3
      - The flow's repair sessions read input hold as met where sign-off read up to
        -16.4 ps on 62 paths (layout of 0586df4), because ``at_mean_arrival`` picks its
@@ -383,11 +383,13 @@ or run.
      - medium
      - Release 1.3 keeps 25 ps of hold margin on the input paths. The release 1.4 flow
        reads the SDC after the parasitics in the repair, global-route and final sessions
-       and has no input margin. Its final view agrees with sign-off within 0.5 ps on the
-       20 worst hold endpoints of each mode and the three paths of run r18; its
-       global-route view reads them 3.4 to 21.3 ps optimistic, from the clock tree on
-       global-route parasitics, which its 9 ps hold margin and the hold ECO stage cover.
-     - run r18 (three paths side by side in both views); ``make hold-view`` (run r22).
+       and has no input margin. On release 1.4's layout its final view agrees with
+       sign-off within 0.3 ps on the 20 worst hold endpoints of each mode and the three
+       paths of run r18; its global-route view reads 44 of those 46 2.6 to 16.9 ps
+       optimistic, from the clock tree on global-route parasitics, which its 9 ps hold
+       margin and the hold ECO stage cover. The global-route figure stays open.
+     - run r18 (three paths side by side in both views); ``make hold-view`` (runs r22,
+       r24 and r26; it fails on the global-route view).
    * - H4
      - ``make ir`` on a routed database read 86% whatever the load, and
        ``make layout-targets`` printed a port skew of 99.4 and 311.2 ps that nobody
@@ -412,4 +414,5 @@ or run.
        on the release 1.3 database (specification, ECO). Since release 1.4 the margin
        stands in the committed constraints and the flow repairs against it.
      - sign-off of the ECO configuration (run r20): hold +0.001 ps with the margin at FF;
-       sign-off of the first release 1.4 layout (run r22) with the margin in both modes.
+       sign-off of release 1.4 (run r26, ``--release``) with the margin in both modes'
+       committed constraints: hold +0.45 ps at FF, every SRAM check met.
