@@ -9,10 +9,12 @@ and M9 carry only its power grid, which ends in supply pads on M9 for the chip's
 array. Port behaviour is specified in the Otley-VSR interface document, and the design
 in the Otley-VSR specification.
 
-The block is signed off at release 1.3 (run r20): the layout of ac304d1 with the ECO that
-gives every SRAM input check a margin (`Macros`_). The hand-off views are those of the
-ECO's routed layout, and its constraints are each mode's committed constraints with
-``eco/sram_margin.sdc`` added. What the views leave out is listed under `Open items`_.
+The block is signed off at release 1.4 (commit 0df99e1), a new layout of release 1.3's RTL
+in the same floorplan, with the margin on every SRAM input check (`Macros`_) in the
+committed constraints. The hand-off views are those of its routed layout, and their
+constraints are each mode's committed constraints. The layout's figures below are from
+run r26, the sign-off of this layout on the working build. Run r27 is the clean-checkout
+run of the same commit. What the views leave out is listed under `Open items`_.
 
 
 Clocks and resets
@@ -132,42 +134,42 @@ committed port slacks. The register and its arrivals are the same in both modes.
      - Mean of all registers
    * - slow (SS, 0.63 V, 100 C)
      - ``gpu_clk``
-     - ``u_w_fifo.g_entry[13].word[37]$_DFF_P_``
-     - 537.0 ps
-     - 462.7 ps
-     - 499.9 ps
+     - ``u_replay.head_id[23]$_DFF_P_``
+     - 547.5 ps
+     - 466.5 ps
+     - 507.0 ps
    * - slow
      - ``fabric_clk``
-     - ``u_r_fifo.g_entry[12].word[5]$_DFF_P_``
-     - 393.5 ps
-     - 335.9 ps
-     - 364.7 ps
+     - ``u_axi_manager.axi_wdata[26]$_DFF_P_``
+     - 372.5 ps
+     - 315.2 ps
+     - 343.8 ps
    * - typical (TT)
      - ``gpu_clk``
-     - ``u_replay.spare_data[24]$_DFF_P_``
-     - 384.1 ps
-     - 332.6 ps
-     - 358.3 ps
+     - ``u_replay.spare_data[121]$_DFF_P_``
+     - 384.3 ps
+     - 330.2 ps
+     - 357.2 ps
    * - typical
      - ``fabric_clk``
-     - ``u_r_fifo.g_entry[0].word[84]$_DFF_P_``
-     - 278.1 ps
-     - 238.3 ps
-     - 258.2 ps
+     - ``u_axi_manager.axi_wdata[81]$_DFF_P_``
+     - 259.7 ps
+     - 221.0 ps
+     - 240.3 ps
    * - fast (FF)
      - ``gpu_clk``
-     - ``u_w_fifo.g_entry[7].word[96]$_DFF_P_``
-     - 298.2 ps
-     - 259.1 ps
-     - 278.7 ps
+     - ``u_resolve.block_bits[72]$_DFF_P_``
+     - 293.7 ps
+     - 252.6 ps
+     - 273.2 ps
    * - fast
      - ``fabric_clk``
-     - ``u_r_fifo.g_entry[2].word[56]$_DFF_P_``
-     - 214.5 ps
-     - 185.1 ps
-     - 199.8 ps
+     - ``u_axi_manager.axi_wdata[112]$_DFF_P_``
+     - 196.9 ps
+     - 168.9 ps
+     - 182.9 ps
 
-The mean is sign-off's ``clock_arrival`` figure of run r17, and ``make handoff`` stops when
+The mean is sign-off's ``clock_arrival`` figure of run r26, and ``make handoff`` stops when
 its own measurement differs from it by more than 0.5 ps.
 
 
@@ -623,23 +625,23 @@ macros drive. The macros' views are typical-only, so their figures are estimates
      - Macros (sign-off)
      - Source
    * - full load (``test=workload``)
-     - 27.73 mW
+     - 25.14 mW
      - 100%
      -
      - 33.81 mW
-     - r17, sign-off ``power_workload``
+     - r26, sign-off ``power_workload``
    * - replay only (``test=replay``)
-     - 9.51 mW
-     - 34.3%
+     - 8.48 mW
+     - 33.7%
      - 45%
      - 33.60 mW
-     - r17, sign-off ``power_replay``
+     - r26, sign-off ``power_replay``
    * - idle (``test=idle``)
-     - 1.77 mW
-     - 6.4%
+     - 1.40 mW
+     - 5.6%
      - 15%
      - 33.60 mW
-     - r17, sign-off ``power_idle``
+     - r26, sign-off ``power_idle``
 
 IR drop
 ~~~~~~~
@@ -652,15 +654,15 @@ IR drop
      - VDD
      - VSS
      - Limit at this load
-   * - r17, sign-off ``ir`` on the routed layout
-     - 61.55 mW, full load
-     - 1.75%
-     - 1.41%
+   * - r26, sign-off ``ir`` on the routed layout
+     - 58.95 mW, full load
+     - 1.73%
+     - 1.40%
      - 2.4%
-   * - r17, the same scaled for the maps
-     - 76.9 mW, 1.25 times full load
-     - 2.18%
-     - 1.76%
+   * - r26, the same scaled for the maps
+     - 73.7 mW, 1.25 times full load
+     - 2.16%
+     - 1.75%
      - 3%
 
 The power and IR report gives the maps and the earlier figures with the kit's SRAM power.
@@ -681,12 +683,12 @@ Every chain starts and ends on the east edge.
      - Out
    * - 0 to 5
      - ``gpu_clk``
-     - 2,174, 2,172, 2,179, 2,171, 2,173, 2,176
+     - 2,171, 2,178, 2,170, 2,177, 2,182, 2,167
      - ``scan_in[0]`` to ``scan_in[5]``
      - ``scan_out[0]`` to ``scan_out[5]``
    * - 6, 7
      - ``fabric_clk``
-     - 1,377, 1,377
+     - 1,374, 1,380
      - ``scan_in[6]``, ``scan_in[7]``
      - ``scan_out[6]``, ``scan_out[7]``
 
@@ -717,7 +719,7 @@ Every chain starts and ends on the east edge.
 ``scan_en`` selects the scan input of every flop and opens every clock gate.
 ``scan_mode`` must stay at 1 throughout test, because it routes both reset inputs around
 their synchronizers so that the tester drives the resets directly. In functional use
-both are tied to 0. The longest chain sets the load time, 2,179 shifts or 21.8 us at
+both are tied to 0. The longest chain sets the load time, 2,182 shifts or 21.8 us at
 100 MHz.
 
 The scan flops (``SDFHx1``) have only an inverted output, so each flop passes on the
@@ -889,10 +891,13 @@ models thus carry the block's derates, so the top must derate the block's instan
 does. A top that derates it as well is pessimistic by that derate. The folds are fitted
 at the constraints' own driving cell (``BUFx2_ASAP7_75t_R``) and load (5 fF). At other
 drivers and loads the arcs follow the tool's tables, which the read-back does not cover.
-The folds that ``make handoff`` wrote on the layout of run r17 at the slow corner in
+The folds that ``make handoff`` wrote on the layout of run r26 at the slow corner in
 ``func`` are below. Those of ``shift`` are within 0.1 ps of them, except on the reset
-inputs (386.0 ps on ``gpu_rst_n``). At the typical and fast corners the folds are smaller (293.0 and 234.2 ps
-on ``gpu_rst_n``).
+inputs, where they are smaller (323.3 ps on ``gpu_rst_n``). At the typical and fast
+corners the folds are smaller, with the largest on ``gpu_rst_n`` at 256.3 and 201.4 ps in
+``func`` and 237.5 and 186.1 ps in ``shift``. The causes of the ``rast_``, ``shd_`` and
+``axi_`` rows were read from OpenSTA's latest and earliest path to the port on the routed
+netlist, in ``func`` at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -903,32 +908,32 @@ on ``gpu_rst_n``).
      - Median, setup and hold
      - Main cause of the largest
    * - ``rast_``
-     - 64.1 ps (``rast_ready``)
-     - 237.5 ps (``rast_ready``)
-     - 24.0 and 46.2 ps
+     - 55.7 ps (``rast_ready``)
+     - 204.2 ps (``rast_ready``)
+     - 27.8 and 42.6 ps
      - derates, and a hold arc from the latest path, which starts at
        ``u_reset_ctrl.gpu_reset`` while the earliest starts at ``u_ingress.ready_q``
    * - ``shd_``, ``sts_``
-     - 67.2 ps (``shd_valid``)
-     - 216.3 ps (``shd_valid``)
-     - 49.7 and 37.1 ps
+     - 62.4 ps (``shd_valid``)
+     - 179.4 ps (``shd_valid``)
+     - 45.7 and 51.1 ps
      - derates, and the latest path from ``u_reset_ctrl.gpu_reset`` in place of the
        earliest from ``u_replay.shd_valid_q``
    * - ``axi_``
-     - 46.9 ps (``axi_rready``)
-     - 126.7 ps (``axi_rready``)
-     - 36.6 and 35.1 ps
+     - 47.8 ps (``axi_awvalid``)
+     - 167.5 ps (``axi_rready``)
+     - 34.7 and 39.0 ps
      - derates, and the latest path from ``u_reset_ctrl.fabric_reset`` in place of the
        earliest from ``u_axi_manager.rready``
    * - ``scan_``
-     - 55.9 ps (``scan_out[5]``)
-     - 47.8 ps (``scan_in[4]``)
-     - 38.9 and 43.2 ps
-     - derates
+     - 54.3 ps (``scan_out[0]``)
+     - 66.9 ps (``scan_out[5]``)
+     - 31.2 and 43.2 ps
+     - not re-read on this layout
    * - ``gpu_rst_n``, ``fabric_rst_n``
-     - 385.3 ps (``gpu_rst_n``)
+     - 351.1 ps (``gpu_rst_n``)
      - no hold check
-     - 383.7 ps on ``fabric_rst_n``
+     - 345.0 ps on ``fabric_rst_n``
      - the clock latency that the model's setup arc subtracts, against a bound that
        ignores it
 
@@ -947,7 +952,7 @@ GDS, the netlist against the scan chain description and every report file above.
 fails on a missing view, on a report file that is not in the table above and on a listed
 one that is missing.
 
-The read-back of the same hand-off set (``make handoff-check`` on the layout of run r17, and again on the ECO layout of run r20 with the same figures)
+The read-back of the same hand-off set (``make handoff-check`` on the layout of run r26)
 gave the differences below, in ps of slack. A positive model figure is optimism of the
 model, and the typical figure is the median over the interface's port checks.
 
@@ -966,17 +971,17 @@ model, and the typical figure is the median over the interface's port checks.
      - slow
      - ``rast_``
      - 254
+     - +0.1 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - -0.1 ps
    * - ``func``
      - slow
      - ``shd_``, ``sts_``
      - 206
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - -0.1 ps
      - 0.0 ps
    * - ``func``
      - slow
@@ -993,7 +998,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - -0.1 ps
    * - ``func``
      - slow
      - ``gpu_rst_n``, ``fabric_rst_n``
@@ -1009,7 +1014,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - +0.1 ps
    * - ``func``
      - typical
      - ``shd_``, ``sts_``
@@ -1025,7 +1030,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - +0.1 ps
    * - ``func``
      - typical
      - ``scan_``
@@ -1049,7 +1054,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - +0.1 ps
    * - ``func``
      - fast
      - ``shd_``, ``sts_``
@@ -1062,10 +1067,10 @@ model, and the typical figure is the median over the interface's port checks.
      - fast
      - ``axi_``
      - 724
+     - +0.1 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
-     - -0.1 ps
+     - +0.1 ps
    * - ``func``
      - fast
      - ``scan_``
@@ -1089,7 +1094,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - -0.1 ps
-     - 0.0 ps
+     - -0.1 ps
    * - ``shift``
      - slow
      - ``shd_``, ``sts_``
@@ -1102,9 +1107,9 @@ model, and the typical figure is the median over the interface's port checks.
      - slow
      - ``axi_``
      - 724
-     - +0.1 ps
      - 0.0 ps
      - 0.0 ps
+     - -0.1 ps
      - +0.1 ps
    * - ``shift``
      - slow
@@ -1126,10 +1131,10 @@ model, and the typical figure is the median over the interface's port checks.
      - typical
      - ``rast_``
      - 254
+     - +0.1 ps
      - 0.0 ps
      - 0.0 ps
-     - -0.1 ps
-     - -0.1 ps
+     - +0.1 ps
    * - ``shift``
      - typical
      - ``shd_``, ``sts_``
@@ -1145,7 +1150,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - -0.1 ps
    * - ``shift``
      - typical
      - ``scan_``
@@ -1153,7 +1158,7 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - +0.1 ps
+     - 0.0 ps
    * - ``shift``
      - typical
      - ``gpu_rst_n``, ``fabric_rst_n``
@@ -1169,14 +1174,14 @@ model, and the typical figure is the median over the interface's port checks.
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - +0.1 ps
    * - ``shift``
      - fast
      - ``shd_``, ``sts_``
      - 206
      - 0.0 ps
      - 0.0 ps
-     - 0.0 ps
+     - -0.1 ps
      - 0.0 ps
    * - ``shift``
      - fast
@@ -1184,8 +1189,8 @@ model, and the typical figure is the median over the interface's port checks.
      - 724
      - +0.1 ps
      - 0.0 ps
-     - 0.0 ps
      - -0.1 ps
+     - +0.1 ps
    * - ``shift``
      - fast
      - ``scan_``
@@ -1207,13 +1212,33 @@ Every port check of the tool's models read optimistic, so every one was folded, 
 model reads a port check more than 0.1 ps pessimistic either. The pessimism that a top
 meets is its own derate, where it derates the block's instance.
 
-Each flat timing session finds five drivers without parasitics (``Found 5 unannotated
-drivers``). The inputs ``rast_data[119]``, ``rast_data[120]`` and ``rast_data[121]`` have
-no load in the routed netlist, since the ingress registers only bits 127 to 122 and 118
-to 0 of the stream, so their nets have no wire. The clock-tree buffers
-``clkbuf_1_0__f_gpu_clk`` and ``clkbuf_4_5_0_gpu_clk_regs`` drive nets that have no sink
-left in the routed netlist, so those nets have no wire either. None of the five lies on a
-timed path.
+Each flat timing session finds 22 drivers without parasitics (``Found 22 unannotated
+drivers``), the same in every mode and corner. The inputs ``rast_data[119]``,
+``rast_data[120]`` and ``rast_data[121]`` have no load in the routed netlist, since the
+ingress registers only bits 127 to 122 and 118 to 0 of the stream, so their nets have no
+wire. The other 19 are clock-tree buffers whose output nets have no load in the routed
+netlist, left by the clock-gate moves of the tree and repair stages, so those nets have no
+wire either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree buffers without load
+     - Count
+   * - ``clkbuf_1_0__f_gpu_clk``, ``clkbuf_4_5_0_gpu_clk_regs``
+     - 2
+   * - ``clkbuf_leaf_N_gpu_gated_clk`` for N = 0, 10, 15, 17, 22, 23
+     - 6
+   * - ``delaybuf_N_gpu_clk`` for N = 0, 5, 7, 14, 38, 45, 51, 52, 73, 120
+     - 10
+   * - ``delaybuf_32_fabric_clk``
+     - 1
+
+None of the 22 lies on a timed path. In the routed netlist none of their nets reaches a
+cell input or a port, and OpenSTA finds no constrained path from the three inputs or
+through the 19 buffer outputs (run r26, ``func`` at the slow corner). Eleven more buffers
+of the tree drive only these 19, so 30 clock-tree cells reach no clock pin. They draw
+0.12 mW at full load, which the power figures above include.
 
 
 Open items
@@ -1228,8 +1253,8 @@ Nothing is open under sign-off. The views leave out the items below.
      - Figure
      - Effect on integration
    * - hold at FF into a depth macro
-     - +0.001 ps with the SRAM margin (5.0 ps against the view's own check),
-       ``u_record.rec_wr_depth[148]`` to a data input of ``g_depth[2]``
+     - +3.7 ps with the SRAM margin (5.0 ps against the view's own check),
+       ``u_record.rec_wr_depth[142]`` to a data input of ``g_depth[2]`` (run r26)
      - the macros' views are typical-only, so the figure is an estimate
    * - capture mode
      - not timed as a mode of its own

@@ -112,9 +112,10 @@ Left open:
   r22 (11,703.1 um², the tree and hold levers), r24 (11,733.4 um², with the flop swap and
   the recovery stage) and r26 (11,775.3 um², with the fixes for r24's sign-off misses).
   What limits it: the global-route slew repair hangs `BUFx16f` buffers on the scan-enable
-  tree's 64-pin leaves (378 of them, about 120 um²), and 19 clock buffers left without a
-  load by the tree's gate moves stay in the layout. Trial r28 builds the flow with both
-  mended; it is not part of release 1.4.
+  tree's 64-pin leaves (378 of them, about 120 um²), and 30 clock-tree buffers that reach
+  no clock pin (19 with no load, left by the gate moves of the tree and repair stages,
+  and 11 that drive only those) stay in the layout, drawing 0.12 mW. Trial r28 builds the
+  flow with both mended; it is not part of release 1.4.
 - the flow's hold view at global route reads 2.6 to 16.9 ps more optimistic than
   sign-off at FF on 44 of its 46 worst endpoints (clock-tree arrivals on global-route
   parasitics); the final stage agrees within 0.3 ps, and the 9 ps margin at global route
