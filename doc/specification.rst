@@ -1407,7 +1407,10 @@ are still late takes ``ICGx4`` and ``BUFx12f`` cells below it, and then its cloc
 root gate's output through a chain of ``BUFx4f`` sized to bring them to the mean. Every
 port register more than 20 ps from the registers' mean arrival at SS is then moved in up
 to three steps: a late one gets its own buffer fed one tree level higher (and higher
-again), an early one a buffer of its own on its net. The limit is 5% of the period (45.5 ps at ``gpu_clk``). The SRAM clock pins are
+again), an early one a buffer of its own on its net. The limit is 5% of the period (45.5 ps at ``gpu_clk``). After
+these moves, a clock buffer whose output drives no pin is removed, and so in turn is a
+buffer that drove only such buffers: release 1.4's layout kept 30 of them, drawing
+0.12 mW (runs r26 and r28). The SRAM clock pins are
 taken off the tree and hung on the gated register tree with a target of 50 ps ahead of
 the registers. Their input paths have setup slack to spare and gain that much hold
 margin, which keeps hold buffers off the 1,864 macro inputs, and their read paths gain
@@ -1757,6 +1760,10 @@ of the FIFO pointers and of the reset handshake, about 2,750 of the 15,609 flops
 ``PRIMS`` = 512. The six gpu chains then hold about 2,140 flops each and the two fabric
 chains about 1,380. The gpu chains set the load time, about 21.4 us at 100 MHz. Eight
 chains are kept, since the scan ports are part of the port list. Flops are swapped to ``SDFH`` cells and stitched by location after placement.
+The scan enable reaches the 15,807 flops through a tree of ``BUFx4`` leaves of at most 32
+pins and ``BUFx8`` branches of 12, 585 buffers in all. With leaves of 64 the global-route
+repair hung 378 ``BUFx16f`` on the leaf nets for their slew, about 120 um² more than the
+tree saved (runs r26 and r28).
 No chain ends on a synchronizer's first stage, and the reset synchronizers are not
 scanned. Scan ports are declared in the RTL, with ``scan_out`` tied low until stitching.
 

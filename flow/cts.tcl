@@ -416,6 +416,8 @@ puts "cts: $sink_buffers register clock pins buffered for slew"
 # The clock nets' routing rule is the route stage's.
 
 # the tree as built; timing repair follows the stitch, in its own stage
+remove_dead_clock_buffers cts
+estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -363,6 +363,7 @@ dict for {pin entry} $offsets {
   }
 }
 puts "repair: $trimmed port registers moved on the tree"
+remove_dead_clock_buffers repair
 
 estimate_parasitics -placement
 report_slack repair_before

@@ -234,9 +234,10 @@ foreach net [lsort -unique $freed_nets] {
 }
 
 # Buffer tree for scan_en by recursive bisection of its loads: leaves of up
-# to 64 enable pins, then groups of 12, and the root beside the port. The
-# enable is constant in both modes, so only slew bounds the leaves; leaves of
-# 32 took 585 buffers and 65 um2 (run r22).
+# to 32 enable pins, then groups of 12, and the root beside the port. The
+# enable is constant in both modes, so only slew bounds the leaves. Leaves of
+# 64 took 293 buffers and 44 um2 against 585 and 65 um2, but the global-route
+# repair then hung 378 BUFx16f on their nets, about 120 um2 (run r26).
 proc bisect {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -259,7 +260,7 @@ foreach iterm [$enable_net getITerms] {
 }
 set level 0
 set enable_buffers 0
-set limit 64
+set limit 32
 set master [$db findMaster BUFx4_ASAP7_75t_R]
 while {1} {
   set groups [bisect $sinks $limit]
