@@ -385,7 +385,7 @@ or run.
        reads the SDC after the parasitics in the repair, global-route and final sessions
        and has no input margin. On release 1.4's layout its final view agrees with
        sign-off within 0.3 ps on the 20 worst hold endpoints of each mode and the three
-       paths of run r18; its global-route view reads 44 of those 46 2.6 to 16.9 ps
+       paths of run r18; its global-route view reads 40 of those 46 2.6 to 16.9 ps
        optimistic, from the clock tree on global-route parasitics, which its 9 ps hold
        margin and the hold ECO stage cover. The global-route figure stays open.
      - run r18 (three paths side by side in both views); ``make hold-view`` (runs r22,

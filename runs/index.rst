@@ -234,14 +234,25 @@ first global route. Area is the placed design area including the 14 macros.
      - 16,400
    * - :doc:`r27-release-1.4`
      - 8c58210
-     - clean checkout of 0df99e1, ``make signoff`` and ``--release`` (in progress)
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - clean checkout of 0df99e1: ``make signoff`` and ``--release``, same layout as r26
+     - 76,519 standard cells
+     - +1.7 / 0 (sign-off)
+     - met (sign-off)
+     - +0.45 ps at FF, 1,339 hold buffers
+     - 0
+     - 0
+     - 16,400
+   * - :doc:`r28-scan-enable-leaves`
+     - 8c58210
+     - placement of r25 to GDS with 32-pin scan-enable leaves and no unloaded clock
+       buffers (f22b036), whole sign-off (trial, not released)
+     - 76,193 standard cells
+     - +10.0 / 0 (sign-off)
+     - met (sign-off)
+     - +1.5 ps at FF, 1,250 hold buffers
+     - 0
+     - 0
+     - 16,249
 
 Other records:
 

@@ -102,7 +102,7 @@ The own checks
    * - IR maps
      - pass: 2.16% VDD and 1.75% VSS at 1.25 times full load
    * - hold view
-     - **fail** at global route: 2 of 46 endpoints within 2 ps, the rest 2.6 to 16.9 ps
+     - **fail** at global route: 6 of 46 endpoints within 2 ps, the rest 2.6 to 16.9 ps
        optimistic; final stage within 0.3 ps on 46 of 46
 
 Power and area by class
@@ -195,7 +195,7 @@ What is open
 ------------
 
 - Standard-cell area: 11,775.3 um² against 11,623 (see run r28 for the third attempt).
-- The global-route hold view (2 of 46 within 2 ps).
+- The global-route hold view (6 of 46 within 2 ps).
 - The recovery stage's search misses the cell that reaches ``ready_q`` in two batches.
 - Setup at SS is +1.7 ps at sign-off: the repairs reach the 10 ps recovery margin only
   where the layout gives it.

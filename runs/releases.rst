@@ -46,7 +46,7 @@ release commit.
      - 0df99e1
      - 0df99e1 (flow of 83c7137 with the pending list emptied)
      - :doc:`r27-release-1.4`
-     - run r27 in progress; run r26 (working build, same flow): SIGNOFF PASS, 30 passed with ``--release``
+     - SIGNOFF PASS, 29 passed with ``--record`` and 30 passed with ``--release`` (clean checkout); run r26 on the working build read the same
      - a new layout of the same RTL in release 1.3's floorplan: the SRAM margin in the
        constraints, the constraints read after the parasitics, a smaller clock tree,
        ``HB4xp67`` hold cells and RVT flops, threshold recovery and a hold ECO stage on

@@ -29,13 +29,24 @@ sign-off run is r27, `make signoff` of a clean checkout of 0df99e1 followed by a
 build. The releases and their runs are listed in [runs/releases.rst](runs/releases.rst);
 each release builds from its own commit (release 1.3's ECO stage from bb16975).
 
-Run r27 was started on 2026-12-26 at 02:52 UTC; until its record in runs/ gives its
-verdict, the release rests on run r26:
-
+    SIGNOFF PASS otley_vsr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS otley_vsr: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The first line is `make signoff`'s run, which writes the figures to `runs/signoff.csv`,
+the second the `--release` run. The clean build reproduced run r26's netlist and DEF
+exactly. `make signoff` exits non-zero because two own checks fail (the area target and
+the global-route hold view, listed below); the hand-off set was written and read back
+within its bounds.
+
+The branch has moved on since the release: its flow now keeps the scan-enable leaves at
+32 pins and removes clock buffers without a load, which trial run r28 signed off
+(SIGNOFF PASS, 30 passed) at 11,624.0 um² of standard-cell area and +10.0 ps of setup.
+That layout is not released, so `make signoff` on this branch builds run r28's layout;
+release 1.4 builds from 0df99e1.
+
 Every figure in the next table is from run r26 (the working build of 0df99e1's flow)
-unless another run is named; run r27 rebuilds the same layout from a clean checkout.
+unless another run is named. Run r27 rebuilt the same layout from a clean checkout, and
+its sign-off and own checks gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,14 +81,15 @@ Release 1.4's targets are set against release 1.3 (run r20) and judged by
 `make own-checks` (`scripts/power_classes.py`) and by the `power_mw` goal in
 `signoff/otley_vsr.toml`:
 
-| target | bound | release 1.3 (r20) | release 1.4 (r26) |
-|---|---|---|---|
-| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 25.14 mW (9.3% below), pass |
-| sign-off `power_mw` (with the macros) | at most 60.16 mW | 61.55 mW | 58.95 mW, pass (`goals`) |
-| standard-cell area | at most 11,623 um² (3% below 11,983.6) | 11,983.6 um² | 11,775.3 um² (1.74% below), **miss** |
-| hold buffers | at most 2,343 | 4,689 | 1,339, pass |
-| every check that release 1.3 passes | pass | pass | pass (SIGNOFF PASS with `--release`, own checks as above) |
-| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final stage within 0.3 ps on 46 of 46 endpoints; global route 2.6 to 16.9 ps optimistic on 44 of them, **miss** |
+| target | bound | release 1.3 (r20) | release 1.4 (r26, r27) | trial r28, not released |
+|---|---|---|---|---|
+| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 25.14 mW (9.3% below), pass | 24.94 mW, pass |
+| sign-off `power_mw` (with the macros) | at most 60.16 mW | 61.55 mW | 58.95 mW, pass (`goals`) | 58.75 mW, pass |
+| standard-cell area | at most 11,623 um² (3% below 11,983.6, rounded down) | 11,983.6 um² | 11,775.3 um² (1.74% below), **miss** | 11,624.0 um² (3.000% below), **miss** by 1.0 um² against the rounded bound |
+| hold buffers | at most 2,343 | 4,689 | 1,339, pass | 1,250, pass |
+| setup at SS, hold at FF (sign-off) | at least 0 | +21.2 ps, +0.001 ps | +1.7 ps, +0.45 ps, pass | +10.0 ps, +1.5 ps, pass |
+| every check that release 1.3 passes | pass | pass | pass (SIGNOFF PASS with `--release`, own checks as above) | SIGNOFF PASS, same own checks |
+| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final stage within 0.3 ps on 46 of 46 endpoints; global route 2.6 to 16.9 ps optimistic on 40 of them (6 within 2 ps), **miss** | final 46 of 46, global route 6 of 46, **miss** |
 
 By class (standard cells; the whole table by class is in the power and IR report):
 
@@ -114,10 +126,12 @@ Left open:
   What limits it: the global-route slew repair hangs `BUFx16f` buffers on the scan-enable
   tree's 64-pin leaves (378 of them, about 120 um²), and 30 clock-tree buffers that reach
   no clock pin (19 with no load, left by the gate moves of the tree and repair stages,
-  and 11 that drive only those) stay in the layout, drawing 0.12 mW. Trial r28 builds the
-  flow with both mended; it is not part of release 1.4.
+  and 11 that drive only those) stay in the layout, drawing 0.12 mW. Trial r28 built the
+  flow with both mended: 11,624.0 um², which is 3.000% below release 1.3 (the target's
+  exact bound is 11,624.09 um²) but 1.0 um² over the own check's bound of 11,623, which
+  rounds the target down. It is not part of release 1.4 and has had no clean-checkout run.
 - the flow's hold view at global route reads 2.6 to 16.9 ps more optimistic than
-  sign-off at FF on 44 of its 46 worst endpoints (clock-tree arrivals on global-route
+  sign-off at FF on 40 of its 46 worst endpoints (clock-tree arrivals on global-route
   parasitics); the final stage agrees within 0.3 ps, and the 9 ps margin at global route
   and the hold ECO stage cover the difference (`make hold-view` fails on it).
 - setup at SS is +1.7 ps at sign-off, on an input path whose budget counts from the
