@@ -256,6 +256,8 @@ first global route. Area is the placed design area including the 14 macros.
 
 Other records:
 
+- :doc:`r29-groute-hold-view`: where the global-route hold view parts from sign-off, by
+  part of the hold check, on release 1.4's databases.
 - :doc:`releases`: each release by its commit, with the run that signs it off.
 - :doc:`r18-flow-hold-view`: the flow's input-hold view against sign-off's, and the own
   IR and port-skew checks judged.

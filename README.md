@@ -133,7 +133,9 @@ Left open:
 - the flow's hold view at global route reads 2.6 to 16.9 ps more optimistic than
   sign-off at FF on 40 of its 46 worst endpoints (clock-tree arrivals on global-route
   parasitics); the final stage agrees within 0.3 ps, and the 9 ps margin at global route
-  and the hold ECO stage cover the difference (`make hold-view` fails on it).
+  and the hold ECO stage cover the difference (`make hold-view` fails on it). Run r29
+  splits the difference: the data path reads 2 to 17 ps slower on global-route
+  parasitics while the two clock paths nearly cancel.
 - setup at SS is +1.7 ps at sign-off, on an input path whose budget counts from the
   reference register's clock arrival; the recovery stage keeps 10 ps only where routing
   left it, and put back two whole batches of swaps for that endpoint without finding the
