@@ -194,7 +194,7 @@ buffers), the 35% slew margin at global route 22.7 um² (532 load-slew buffers a
 What is open
 ------------
 
-- Standard-cell area: 11,775.3 um² against 11,623 (see run r28 for the third attempt).
+- Standard-cell area: 11,775.3 um² against 11,623 (run r28 measures the cause found afterwards).
 - The global-route hold view (6 of 46 within 2 ps).
 - The recovery stage's search misses the cell that reaches ``ready_q`` in two batches.
 - Setup at SS is +1.7 ps at sign-off: the repairs reach the 10 ps recovery margin only
