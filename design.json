@@ -24,7 +24,9 @@
     "rtl/vsr_replay.sv",
     "rtl/otley_vsr.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "gpu_clk",

@@ -13,7 +13,7 @@ import pathlib
 import re
 import sys
 
-MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"]
+MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x256"]
 
 
 def strip_power(text):

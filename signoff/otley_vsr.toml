@@ -1,4 +1,6 @@
-include = "signoff/otley_vsr.common.toml"
+include = ["signoff/otley_vsr.limits.toml", "signoff/common.toml"]
+design = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"
@@ -29,3 +31,9 @@ reason = "the power and area recovery rebuilds placement, clock tree and routing
 [[goal]]
 figure = "power_mw"
 max = 60.16
+
+# primitive IDs of each slot, two to a row at PRIMS = 512
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+lib = { slow = "build/views/macros/fakeram_256x64.lib", typical = "build/views/macros/fakeram_256x64.lib", fast = "build/views/macros/fakeram_256x64.lib" }

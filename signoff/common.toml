@@ -1,7 +1,3 @@
-include = "signoff/otley_vsr.limits.toml"
-design = "design.json"
-patience = 4
-
 # the bench run whose activity gives power; the own power script sets it with -D
 [vars]
 power_run = "test=workload"
@@ -22,11 +18,6 @@ lib = { slow = "build/views/macros/fakeregfile_128x64.lib", typical = "build/vie
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 lib = { slow = "build/views/macros/fakeregfile_64x64.lib", typical = "build/views/macros/fakeregfile_64x64.lib", fast = "build/views/macros/fakeregfile_64x64.lib" }
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-lib = { slow = "build/views/macros/fakeram_256x64.lib", typical = "build/views/macros/fakeram_256x64.lib", fast = "build/views/macros/fakeram_256x64.lib" }
 
 # scan is stitched after the clock tree; the functional compare holds it off
 [[inserted]]
