@@ -4,7 +4,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/otley_vsr.toml
+# the level: the base otley_vsr (512 primitives a tile) or the derivative otley_vsr_2k (2,048)
+LEVEL ?= otley_vsr
+export LEVEL
+LEVELS = otley_vsr otley_vsr_2k
+CONFIG = signoff/$(LEVEL).toml
 JOBS ?= 4
 
 .PHONY: all ci cases check-cases bench model picture
@@ -21,7 +25,7 @@ check-cases:
 
 # lock, design and bench through the sign-off command
 bench: macro-views
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/$(LEVEL)_bench
 
 # the checks of every landing: cases, lock, design, bench, coverage and mutants, the flow
 # through placement with its floorplan and constraint checks, and the early
@@ -36,21 +40,42 @@ macro-views:
 
 # the README's picture of the block at a stage of the flow
 PICTURE_STAGE ?= place
-PICTURE_DB ?= build/flow/$(PICTURE_STAGE).odb
+PICTURE_DB ?= $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+PICTURE_FILE_otley_vsr = doc/figures/$(PICTURE_STAGE).jpg
+PICTURE_FILE_otley_vsr_2k = doc/figures/2k_$(PICTURE_STAGE).jpg
 picture: $(PICTURE_DB)
-	xvfb-run -a env BUILD_DIR=build/flow PICTURE_DB=$(PICTURE_DB) PICTURE=doc/figures/$(PICTURE_STAGE).jpg \
-	  openroad -no_init -exit flow/picture.tcl > build/flow/picture.log 2>&1
+	xvfb-run -a env BUILD_DIR=$(FLOW_BUILD) PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE_FILE_$(LEVEL)) \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
-# The release layout to GDS in build/flow, its whole sign-off run (recorded in
+# Each level's layout to GDS, its whole sign-off run (recorded in
 # runs/signoff.csv), the own checks and the hand-off set. Takes hours, outside
-# CI. The SRAM-margin ECO of release 1.3 builds from that release's commit
-# (bb16975); the margin is in the committed constraints since release 1.4.
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff handoff
+# CI. `make signoff` runs both levels side by side, each at its own thread
+# count (8 and 7 of the machine's 15 cores), with each level's output in
+# build/signoff_LEVEL.log; `make signoff-LEVEL` runs one level alone. The
+# SRAM-margin ECO of release 1.3 builds from that release's commit (bb16975).
+SIGNOFF_JOBS_otley_vsr = 8
+SIGNOFF_JOBS_otley_vsr_2k = 7
+SIGNOFF_JOBS = $(SIGNOFF_JOBS_$(LEVEL))
+.PHONY: signoff level-signoff $(addprefix signoff-,$(LEVELS)) handoff
 signoff: macro-views
-	$(MAKE) final FLOW_BUILD=build/flow
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory level-signoff LEVEL=$$level > build/signoff_$$level.log 2>&1 & \
+	  eval "job_$$level=$$!"; \
+	done; \
+	for level in $(LEVELS); do \
+	  eval "wait \$$job_$$level" || status=1; \
+	  grep -h '^SIGNOFF' build/signoff_$$level.log | sed "s/^/$$level: /"; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: macro-views
+	$(MAKE) --no-print-directory level-signoff LEVEL=$*
+
+level-signoff:
+	$(MAKE) final LEVEL=$(LEVEL)
 	@status=0; set -o pipefail; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run.log || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run_$(LEVEL).log || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
@@ -60,12 +85,12 @@ signoff: macro-views
 # stand-alone constraints of both modes at every corner, the scan chains, and
 # the power and IR reports and tables of the sign-off runs. The kit has one
 # set of extraction rules, so one extraction serves every corner.
-HANDOFF = build/handoff
+HANDOFF = build/handoff/$(LEVEL)
 HANDOFF_WORK = $(FLOW_BUILD)/handoff
 # the layout handed off (.odb, .gds, .v and .spef) and its constraints
 HANDOFF_LAYOUT ?= $(FLOW_BUILD)/final
 HANDOFF_SDC_DIR ?= constraints
-SIGNOFF_OUT = build/signoff/otley_vsr
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 HANDOFF_THREADS = 4
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
@@ -81,14 +106,14 @@ handoff_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIBE
 HANDOFF_SEQ_LIBS = $(sort $(foreach lib,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
 HANDOFF_LIBS_CASE = case $$corner in slow) libs="$(call handoff_libs,$(SLOW_LIBS))";; \
   typical) libs="$(call handoff_libs,$(TYPICAL_LIBS))";; fast) libs="$(call handoff_libs,$(FAST_LIBS))";; esac
-HANDOFF_MODEL = model=$$([ $$mode = func ] && echo otley_vsr_$$corner || echo otley_vsr_$${mode}_$$corner)
+HANDOFF_MODEL = model=$$([ $$mode = func ] && echo $(LEVEL)_$$corner || echo $(LEVEL)_$${mode}_$$corner)
 # reports and tables handed off, each described in the integration notes
 HANDOFF_REPORTS = signoff_report.json \
   $(foreach run,power power_idle power_replay power_workload,$(run)/instances.tsv) \
   $(foreach net,VDD VSS,ir/$(net).log ir/$(net).voltage.csv ir/$(net).current.csv)
-HANDOFF_FILES = otley_vsr.gds otley_vsr.lef otley_vsr.v scan_chains.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,max min,liberty/otley_vsr_$(corner)_$(side).lib liberty/otley_vsr_shift_$(corner)_$(side).lib) \
-    spef/otley_vsr_$(corner).spef $(foreach mode,$(HANDOFF_MODES),constraints/$(mode)_$(corner).sdc)) \
+HANDOFF_FILES = $(LEVEL).gds $(LEVEL).lef $(LEVEL).v scan_chains.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,max min,liberty/$(LEVEL)_$(corner)_$(side).lib liberty/$(LEVEL)_shift_$(corner)_$(side).lib) \
+    spef/$(LEVEL)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),constraints/$(mode)_$(corner).sdc)) \
   $(addprefix reports/,$(HANDOFF_REPORTS))
 .PHONY: handoff-check
 
@@ -111,11 +136,11 @@ handoff:
 	  [ $$removed -gt 0 ] || { echo "handoff: FAIL no clock-gate condition found in $$lib"; exit 1; }; \
 	  echo "handoff: $$(basename $$out) without the condition of $$removed clock-gate arcs"; \
 	done
-	cp $(HANDOFF_LAYOUT).gds $(HANDOFF)/otley_vsr.gds
-	cp $(HANDOFF_LAYOUT).v $(HANDOFF)/otley_vsr.v
-	cp $(HANDOFF_LAYOUT).spef $(HANDOFF)/spef/otley_vsr_$(firstword $(HANDOFF_CORNERS)).spef
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF)/$(LEVEL).gds
+	cp $(HANDOFF_LAYOUT).v $(HANDOFF)/$(LEVEL).v
+	cp $(HANDOFF_LAYOUT).spef $(HANDOFF)/spef/$(LEVEL)_$(firstword $(HANDOFF_CORNERS)).spef
 	for corner in $(wordlist 2,9,$(HANDOFF_CORNERS)); do \
-	  ln -f $(HANDOFF)/spef/otley_vsr_$(firstword $(HANDOFF_CORNERS)).spef $(HANDOFF)/spef/otley_vsr_$$corner.spef || exit 1; \
+	  ln -f $(HANDOFF)/spef/$(LEVEL)_$(firstword $(HANDOFF_CORNERS)).spef $(HANDOFF)/spef/$(LEVEL)_$$corner.spef || exit 1; \
 	done
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -135,7 +160,7 @@ handoff:
 	    [ $$status = 0 ] || exit 1; \
 	  done; \
 	done
-	cp $(HANDOFF_WORK)/raw/otley_vsr.lef $(HANDOFF)/otley_vsr.lef
+	cp $(HANDOFF_WORK)/raw/$(LEVEL).lef $(HANDOFF)/$(LEVEL).lef
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_LIBS_CASE); \
@@ -208,7 +233,7 @@ handoff-check:
 	    grep -h '^handoff_flat:\|^handoff_top:\|^Error\|^\[ERROR' $(HANDOFF_WORK)/check/flat_$${mode}_$$corner.log $(HANDOFF_WORK)/check/top_$${mode}_$$corner.log; \
 	  done; \
 	done; \
-	$(HANDOFF_PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --check $(HANDOFF_WORK)/check \
+	$(HANDOFF_PYTHON) scripts/handoff_check.py --top $(LEVEL) --handoff $(HANDOFF) --check $(HANDOFF_WORK)/check \
 	  --doc doc/integration.rst --reports "$(HANDOFF_REPORTS)" --sessions "$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(mode)_$(corner)))" || status=1; \
 	exit $$status
 
@@ -226,11 +251,11 @@ root-gate-proof:
 include flow/flow.mk
 
 # own checks beside the sign-off command; each fails where it cannot run
-OWN_BUILD ?= build/own
+OWN_BUILD ?= build/own/$(LEVEL)
 FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
 LAYOUT_DB ?= $(FLOW_BUILD)/final.odb
-POWER_RUNS ?= build/signoff
-IR_FOLDER ?= build/signoff/otley_vsr/ir
+POWER_RUNS ?= build/signoff/$(LEVEL)_runs
+IR_FOLDER ?= $(SIGNOFF_OUT)/ir
 IR_BUMPS ?= $(FLOW_BUILD)/bumps.txt
 OWN_CHECKS = scan-shift four-state power-ratio power-classes idle-sram-enables layout-targets ir-map hold-view
 
@@ -244,10 +269,10 @@ own-checks:
 	exit $$status
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(FLOW_BUILD)/scan_chains.txt $(OWN_BUILD)/scan_shift
+	$(PYTHON) scripts/scan_shift.py --top $(LEVEL) $(FINAL_NETLIST) $(FLOW_BUILD)/scan_chains.txt $(OWN_BUILD)/scan_shift
 
 four-state:
-	$(PYTHON) scripts/four_state.py $(FINAL_NETLIST) $(OWN_BUILD)/four_state
+	$(PYTHON) scripts/four_state.py --top $(LEVEL) $(FINAL_NETLIST) $(OWN_BUILD)/four_state
 
 # sign-off's power measurement of each run, with the run chosen through [vars]
 power-runs: macro-views
@@ -262,7 +287,8 @@ power-ratio: power-runs
 # release 1.4 against release 1.3 (run r20): full-load standard-cell power 5%
 # below 27.73 mW, standard-cell area 3% below 11,983.6 um2, and half of its
 # 4,686 hold buffers.
-POWER_CLASS_BOUNDS ?= --max-power-mw 26.34 --max-area-um2 11623 --max-hold-buffers 2343
+POWER_CLASS_BOUNDS_otley_vsr = --max-power-mw 26.34 --max-area-um2 11624.092 --max-hold-buffers 2343
+POWER_CLASS_BOUNDS ?= $(POWER_CLASS_BOUNDS_$(LEVEL))
 power-classes:
 	@mkdir -p $(OWN_BUILD)
 	$(PYTHON) scripts/power_classes.py --netlist $(FINAL_NETLIST) \

@@ -1,13 +1,15 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MACRO_VIEWS = $(PLATFORM_HOME)/asap7
 
-export DESIGN_NAME = otley_vsr
-export DESIGN_NICKNAME = otley_vsr
+LEVEL ?= otley_vsr
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = asap7
 
 # synthesis
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/vsr_pkg.sv \
                        $(filter-out %/vsr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 909

@@ -19,14 +19,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline was sized at RTL freeze, 3:2 at 52% of the frozen netlist's
-# cells and macros (specification, Floorplan), and the limits hold it. Later
-# netlists only report their utilization against it.
+# A level's outline is sized at its RTL freeze, 3:2 at 52% of the frozen
+# netlist's cells and macros (specification, Floorplan), and then given in
+# rows and sites. Before the freeze it follows the netlist at that share.
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set core_height [expr {520 * $row_height}]
-set core_width [expr {3900 * $site_width}]
+if {$::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+} else {
+  set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+  set rows [expr {round(sqrt($core_area / 1.5) / $row_height)}]
+  set sites [expr {round(1.5 * $rows * $row_height / $site_width)}]
+  puts "floorplan: sized from the netlist at $::env(CORE_UTILIZATION)%: $rows rows of $sites sites"
+}
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]

@@ -1,7 +1,18 @@
-FLOW_BUILD ?= build/flow
+# the level built: the base at 512 primitives a tile, or the derivative at 2,048
+LEVEL ?= otley_vsr
+PRIMS_otley_vsr = 512
+PRIMS_otley_vsr_2k = 2048
+PRIMS = $(PRIMS_$(LEVEL))
+FLOW_BUILD_otley_vsr = build/flow
+FLOW_BUILD_otley_vsr_2k = build/flow_2k
+FLOW_BUILD ?= $(FLOW_BUILD_$(LEVEL))
 
-# primitives per tile pass, set from the first synthesis count; the ID macro follows it
-PRIMS ?= 512
+# The base's outline was sized at its RTL freeze and the limits hold it. The
+# derivative's is sized from its own netlist after the scan swap until its
+# freeze: 3:2 at 52% of its cells and macros.
+CORE_ROWS_otley_vsr = 520
+CORE_SITES_otley_vsr = 3900
+CORE_UTILIZATION_otley_vsr_2k = 52
 ID_MACRO_512 = fakeram_256x64
 ID_MACRO_1024 = fakeram_256x128
 ID_MACRO_2048 = fakeram7_256x256
@@ -30,16 +41,17 @@ SETUP_MARGIN = 40
 FLOW_SDC = constraints/func.sdc
 
 ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/otley_vsr/base
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) PRIMS=$(PRIMS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) LEVEL=$(LEVEL) PRIMS=$(PRIMS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" SKIP_REPORT_METRICS=1
 OPENROAD = env PLATFORM_DIR=$(PLATFORM_DIR) ID_MACRO=$(ID_MACRO) BUILD_DIR=$(FLOW_BUILD) SDC=$(FLOW_SDC) \
+  CORE_ROWS=$(CORE_ROWS_$(LEVEL)) CORE_SITES=$(CORE_SITES_$(LEVEL)) CORE_UTILIZATION=$(CORE_UTILIZATION_$(LEVEL)) \
   SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
   openroad -threads $(NUM_CORES) -no_init -exit
 
 # inputs of each stage; a stage reruns only when their content changes
-STAGE_INPUTS_synth = flow/config.mk flow/synth.tcl $(FLOW_SDC) $(sort $(wildcard rtl/*.sv))
+STAGE_INPUTS_synth = flow/config.mk flow/synth.tcl $(FLOW_SDC) $(sort $(wildcard rtl/*.sv rtl/*.svh))
 STAGE_INPUTS_floorplan = $(FLOW_BUILD)/synth.odb flow/floorplan.tcl
 STAGE_INPUTS_scan = $(FLOW_BUILD)/floorplan.odb flow/scan.tcl
 STAGE_INPUTS_taps = $(FLOW_BUILD)/scan.odb flow/taps.tcl
@@ -55,13 +67,13 @@ STAGE_INPUTS_hold_eco = $(FLOW_BUILD)/recover.odb flow/hold_eco.tcl flow/hold_ec
   flow/pin_access.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_final = $(FLOW_BUILD)/hold_eco.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)
 
-STAGE_SETTINGS = $(PRIMS) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(HOLD_MARGIN) $(SETUP_MARGIN) \
+STAGE_SETTINGS = $(LEVEL) $(PRIMS) $(CORE_ROWS_$(LEVEL)) $(CORE_SITES_$(LEVEL)) $(CORE_UTILIZATION_$(LEVEL)) $(NUM_CORES) $(FLOW_DONT_USE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(HOLD_MARGIN) $(SETUP_MARGIN) \
   $(notdir $(SLOW_LIBS) $(TYPICAL_LIBS)) $(shell openroad -version 2>/dev/null)
 
 STAGE_COMMAND_synth = $(ORFS) clean_synth >/dev/null && $(ORFS) synth && \
   cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb && \
   cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v && \
-  cp $(ORFS_WORK)/reports/asap7/otley_vsr/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+  cp $(ORFS_WORK)/reports/asap7/$(LEVEL)/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
 STAGE_COMMAND_openroad = $(OPENROAD) flow/$(1).tcl -log $(FLOW_BUILD)/$(1).log >/dev/null
 
 # The GDS is streamed from the DEF with the platform's layer map. The
@@ -73,7 +85,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_GDS = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
     --output $(1)/$(2).lyt --lef-files $(GDS_LEFS) --reference-dir $(1) && \
-  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=otley_vsr -rd in_def=$(1)/$(2).def \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(1)/$(2).def \
     -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/$(2).gds \
     -rd tech_file=$(1)/$(2).lyt -rd layer_map= \
     -r $(FLOW_HOME)/util/def2stream.py >$(1)/$(2)_gds.log 2>&1

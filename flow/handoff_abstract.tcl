@@ -12,10 +12,11 @@ proc um {value} {
 }
 
 # abstract
-read_lef -library $::env(HANDOFF)/otley_vsr.lef
-set master [[ord::get_db] findMaster otley_vsr]
+set level $::env(LEVEL)
+read_lef -library $::env(HANDOFF)/$level.lef
+set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} {
-  error "handoff_abstract: the abstract has no macro otley_vsr"
+  error "handoff_abstract: the abstract has no macro $level"
 }
 if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
   lappend problems "size [um [$master getWidth]] x [um [$master getHeight]] against the die's [um [$die dx]] x [um [$die dy]]"

@@ -4,7 +4,8 @@
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 read_lef $::env(TECH_LEF)
-read_lef $::env(HANDOFF)/otley_vsr.lef
+set level $::env(LEVEL)
+read_lef $::env(HANDOFF)/$level.lef
 # A model is a pair, the latest arcs for setup and the earliest for hold. The
 # tool's own model is one file for both.
 if {$::env(MODEL_MAX) eq $::env(MODEL_MIN)} {
@@ -24,7 +25,7 @@ foreach lib $::env(CHECK_LIBS) {
 # top netlist from the abstract's pins
 set directions [dict create]
 set bits [dict create]
-foreach mterm [[[ord::get_db] findMaster otley_vsr] getMTerms] {
+foreach mterm [[[ord::get_db] findMaster $level] getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     continue
   }
@@ -47,15 +48,15 @@ dict for {name direction} $directions {
 set label [file rootname [file tail $model_path]]
 set top_path $::env(CHECK_DIR)/top_$label.v
 set stream [open $top_path w]
-puts $stream "module otley_vsr_top ([join [dict keys $directions] {, }]);"
+puts $stream "module ${level}_top ([join [dict keys $directions] {, }]);"
 puts $stream [join $declarations "\n"]
-puts $stream "  otley_vsr u_block ("
+puts $stream "  $level u_block ("
 puts $stream [join $connections ",\n"]
 puts $stream "  );"
 puts $stream "endmodule"
 close $stream
 read_verilog $top_path
-link_design otley_vsr_top
+link_design ${level}_top
 read_sdc $::env(HANDOFF)/constraints/${mode}_$corner.sdc
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

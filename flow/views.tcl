@@ -25,14 +25,15 @@ read_spef $::env(LAYOUT).spef
 # clock's latency inside the block. make handoff folds what that leaves out
 # into the arcs after timing the model against the netlist.
 file mkdir $view_dir
-set model [expr {$mode eq "func" ? "otley_vsr_$corner" : "otley_vsr_${mode}_$corner"}]
+set level $::env(LEVEL)
+set model [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
 write_timing_model -library_name $model $view_dir/$model.lib
 if {$corner ne "typical" || $mode ne "func"} {
   exit
 }
 
 # abstract
-set lef_path $view_dir/otley_vsr.lef
+set lef_path $view_dir/$level.lef
 write_abstract_lef -bloat_occupied_layers $lef_path.tool
 
 # The tool covers every occupied layer, implants and M9 included, with one

@@ -14,18 +14,3 @@ otley_vsr,setup_slack_ns,0.001749
 otley_vsr,synth_cells,72681
 otley_vsr,timed_endpoints,67864
 otley_vsr,wire_length_um,590342
-otley_vsr_eco,bench_short_tile_rate,0.8012
-otley_vsr_eco,bench_stream_rate,1
-otley_vsr_eco,cell_area_um2,11983.6
-otley_vsr_eco,core_area_um2,29568.2
-otley_vsr_eco,die_area_um2,30331.1
-otley_vsr_eco,excepted_endpoints,2212
-otley_vsr_eco,exceptions,18
-otley_vsr_eco,hold_slack_ns,1e-06
-otley_vsr_eco,max_delays_ns,12.159
-otley_vsr_eco,period_ns,0.909
-otley_vsr_eco,power_mw,61.5451
-otley_vsr_eco,setup_slack_ns,0.021161
-otley_vsr_eco,synth_cells,72681
-otley_vsr_eco,timed_endpoints,67864
-otley_vsr_eco,wire_length_um,602282

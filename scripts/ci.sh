@@ -1,32 +1,56 @@
 #!/usr/bin/env bash
-# the checks that run on every landing; prints one line per step and a closing count
+# the checks that run on every landing, the two levels side by side; prints one line per step and a closing count
 set -u
 cd "$(dirname "$0")/.."
 
-config=signoff/otley_vsr.toml
-passed=0
-failed=0
 mkdir -p build/ci
+rm -f build/ci/*.steps
 
 step() {
-  local name=$1
-  shift
+  local level=$1
+  local name=$2
+  shift 2
+  local log=build/ci/${level}_$name.log
   local start=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+  if "$@" > "$log" 2>&1; then
+    echo "PASS $level $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 25 "build/ci/$name.log"
+    echo "FAIL $level $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
   fi
 }
 
-step cases make check-cases
-step views make macro-views
-step function signoff run $config --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-step flow make flow-ci
-step early signoff run $config --early build/flow/place.odb -j 4 --out build/signoff/early
+# generated cases and macro views, which both levels read
+step common cases make check-cases > build/ci/common.steps
+step common views make macro-views >> build/ci/common.steps
 
+# base: function, the flow through placement with its checks, early sign-off on the placed database
+base() {
+  step otley_vsr function signoff run signoff/otley_vsr.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_otley_vsr
+  step otley_vsr flow make flow-ci LEVEL=otley_vsr
+  step otley_vsr early signoff run signoff/otley_vsr.toml --early build/flow/place.odb -j 4 \
+    --out build/signoff/early_otley_vsr
+}
+
+# The derivative stops at synthesis and early sign-off on its netlist until
+# its outline is fixed at its RTL freeze.
+derivative() {
+  step otley_vsr_2k function signoff run signoff/otley_vsr_2k.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_otley_vsr_2k
+  step otley_vsr_2k synth make synth LEVEL=otley_vsr_2k
+  step otley_vsr_2k early signoff run signoff/otley_vsr_2k.toml --early build/flow_2k/synth.v -j 4 \
+    --out build/signoff/early_otley_vsr_2k
+}
+
+base > build/ci/otley_vsr.steps &
+base_job=$!
+derivative > build/ci/otley_vsr_2k.steps &
+derivative_job=$!
+wait $base_job $derivative_job
+
+cat build/ci/common.steps build/ci/otley_vsr.steps build/ci/otley_vsr_2k.steps
+passed=$(cat build/ci/*.steps | grep -c '^PASS ')
+failed=$(cat build/ci/*.steps | grep -c '^FAIL ')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

@@ -11,6 +11,7 @@ CONTROL = ["rast_ready", "shd_valid", "shd_kind", "shd_last", "shd_abort", "sts_
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("work")
+parser.add_argument("--top", default="otley_vsr")
 parser.add_argument("--hold-ns", type=float, default=10.0, help="both resets asserted together for this long")
 parser.add_argument("--after-ns", type=float, default=2000.0, help="observed after the release")
 parser.add_argument("--timeout", type=int, default=1200)
@@ -34,7 +35,7 @@ module bench;
   integer samples = 0;
   integer index;
 
-  otley_vsr dut (
+  {args.top} dut (
     .gpu_clk(gpu_clk), .fabric_clk(fabric_clk), .gpu_rst_n(gpu_rst_n), .fabric_rst_n(fabric_rst_n),
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in(8'b0), .scan_out(),
     .rast_valid(1'b0), .rast_data(128'b0), .shd_ready(1'b0), .shd_data(),

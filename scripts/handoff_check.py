@@ -20,6 +20,7 @@ parser.add_argument("--check", required=True, help="the sessions' output folder"
 parser.add_argument("--doc", required=True, help="the integration notes")
 parser.add_argument("--reports", required=True, help="the report files handed off, under reports/")
 parser.add_argument("--sessions", required=True, help="MODE_CORNER of every timing session")
+parser.add_argument("--top", default="otley_vsr")
 args = parser.parse_args()
 
 failures = []
@@ -41,7 +42,7 @@ def path(name):
 
 
 # abstract: size for the GDS comparison
-lef_pins, lef_size = pin_map.read_lef(path("otley_vsr.lef"))
+lef_pins, lef_size = pin_map.read_lef(path(f"{args.top}.lef"))
 
 # GDS
 try:
@@ -50,13 +51,13 @@ except ImportError as error:
     fail(f"GDS not read: no klayout module ({error})")
 else:
     layout = kdb.Layout()
-    layout.read(path("otley_vsr.gds"))
+    layout.read(path(f"{args.top}.gds"))
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != ["otley_vsr"]:
-        fail(f"GDS top cells {tops}, expected otley_vsr alone")
+    if tops != [args.top]:
+        fail(f"GDS top cells {tops}, expected {args.top} alone")
     else:
         box = layout.top_cell().dbbox()
-        note(f"GDS: top cell otley_vsr, {layout.cells()} cells, extent {box.left:.3f} {box.bottom:.3f} "
+        note(f"GDS: top cell {args.top}, {layout.cells()} cells, extent {box.left:.3f} {box.bottom:.3f} "
              f"{box.right:.3f} {box.top:.3f} um")
         if box.left < -0.001 or box.bottom < -0.001 or box.right > lef_size[0] + 0.001 or box.top > lef_size[1] + 0.001:
             fail(f"GDS extent exceeds the abstract's {lef_size[0]} x {lef_size[1]} um")
@@ -66,10 +67,10 @@ else:
 
 # netlist and scan chains
 instances = {}
-with open(path("otley_vsr.v")) as stream:
+with open(path(f"{args.top}.v")) as stream:
     text = stream.read()
-if not re.search(r"^module otley_vsr\s*\(", text, re.M):
-    fail("netlist has no module otley_vsr")
+if not re.search(rf"^module {args.top}\s*\(", text, re.M):
+    fail(f"netlist has no module {args.top}")
 for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
     cell, name = match.groups()
     if cell not in ("module", "input", "output", "wire", "inout"):
@@ -111,8 +112,8 @@ note(f"netlist: {len(instances)} instances, {len(scan_flops)} scan flops, all on
 for spef in sorted(glob.glob(path("spef/*.spef"))):
     with open(spef) as stream:
         head = stream.read(400)
-    if '*DESIGN "otley_vsr"' not in head:
-        fail(f"{spef}: not a SPEF of otley_vsr")
+    if f'*DESIGN "{args.top}"' not in head:
+        fail(f"{spef}: not a SPEF of {args.top}")
 note(f"SPEF: {len(glob.glob(path('spef/*.spef')))} files with the design's header; read in full by the flat timing sessions")
 
 # stand-alone constraints
@@ -213,7 +214,7 @@ elif open(problems).read().strip():
     fail(f"the abstract differs from the layout ({problems})")
 
 # pin map of the integration notes
-pin_table, pad_table = pin_map.tables(path("otley_vsr.lef"))
+pin_table, pad_table = pin_map.tables(path(f"{args.top}.lef"))
 with open(args.doc) as stream:
     document = stream.read()
 for label, table in (("pin map", pin_table), ("supply pad", pad_table)):

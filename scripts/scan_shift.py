@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("chains", help="scan_chains.txt written by the stitch stage")
 parser.add_argument("work")
+parser.add_argument("--top", default="otley_vsr")
 parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
 os.makedirs(args.work, exist_ok=True)
@@ -98,7 +99,7 @@ module bench;
   integer cycle;
   integer chain;
 
-  otley_vsr dut (
+  {args.top} dut (
     .gpu_clk(gpu_clk), .fabric_clk(fabric_clk), .gpu_rst_n(1'b1), .fabric_rst_n(1'b1),
     .scan_en(1'b1), .scan_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out),
     .rast_valid(1'b0), .rast_data(128'b0), .shd_ready(1'b0),
