@@ -256,6 +256,8 @@ first global route. Area is the placed design area including the 14 macros.
 
 Other records:
 
+- :doc:`r33-groute-estimate`: the global-route estimate's lengths, capacitance, resistance
+  and slews against the extraction on the worst hold paths at FF, on trial r28's databases.
 - :doc:`r29-groute-hold-view`: where the global-route hold view parts from sign-off, by
   part of the hold check, on release 1.4's databases.
 - :doc:`releases`: each release by its commit, with the run that signs it off.
