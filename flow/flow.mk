@@ -107,6 +107,17 @@ ir: $(FLOW_BUILD)/final.odb
 	@env IR_ACTIVITY=$(IR_ACTIVITY) IR_BUMPS=$(IR_BUMPS) IR_LIBS="$(IR_LIBS)" $(OPENROAD) flow/ir.tcl -log $(FLOW_BUILD)/ir.log >/dev/null; \
 	  status=$$?; grep '^ir:\|ERROR' $(FLOW_BUILD)/ir.log; exit $$status
 
+# Static IR drop of a placed trial, before the strap widths are fixed: the
+# macros at the specification's power and the standard cells at the density
+# that the base's routed layout drew at full load (25.14 mW on 11,775.3 um2
+# of cells, run r26).
+IR_CELL_DENSITY = 0.002135
+.PHONY: ir-place
+ir-place: $(FLOW_BUILD)/place.odb
+	@env IR_STAGE=place IR_CELL_DENSITY=$(IR_CELL_DENSITY) IR_BUMPS=$(IR_BUMPS) IR_LIBS="$(IR_LIBS)" \
+	  $(OPENROAD) flow/ir.tcl -log $(FLOW_BUILD)/ir_place.log >/dev/null; \
+	  status=$$?; grep '^ir:\|ERROR' $(FLOW_BUILD)/ir_place.log; exit $$status
+
 define run_stage
 @mkdir -p $(FLOW_BUILD)
 @digest=$$({ cat $(STAGE_INPUTS_$*); echo '$(STAGE_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \

@@ -3,12 +3,22 @@ proc refuse {message} {
   exit 1
 }
 
-foreach file [list $::env(BUILD_DIR)/final.odb $::env(BUILD_DIR)/final.spef $::env(IR_ACTIVITY) $::env(IR_BUMPS) {*}$::env(IR_LIBS)] {
+# The routed layout takes the workload's activity. A placed trial, before
+# the straps are fixed, takes the standard-cell power density that the base
+# block's routed layout drew at full load (IR_CELL_DENSITY, mW per um2 of
+# cell area), since it has no extraction or activity yet.
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "final"}]
+if {$stage eq "final"} {
+  set inputs [list $::env(BUILD_DIR)/final.odb $::env(BUILD_DIR)/final.spef $::env(IR_ACTIVITY)]
+} else {
+  set inputs [list $::env(BUILD_DIR)/$stage.odb]
+}
+foreach file [list {*}$inputs $::env(IR_BUMPS) {*}$::env(IR_LIBS)] {
   if {![file readable $file]} {
     refuse "no $file (the routed layout and its SPEF, the workload's activity from make power-runs, the bump array, and the typical views with the SRAM views from make macro-views)"
   }
 }
-read_db $::env(BUILD_DIR)/final.odb
+read_db $::env(BUILD_DIR)/$stage.odb
 
 # The SRAMs are read from their views without power groups. With the kit's
 # views (1.345 pJ on every clock edge) the drop was that of sign-off with
@@ -27,23 +37,41 @@ set dbu [$block getDbUnitsPerMicron]
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
 
-read_spef $::env(BUILD_DIR)/final.spef
+if {$stage eq "final"} {
+  read_spef $::env(BUILD_DIR)/final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # cell power at full load: the testbench's sustained workload on the final netlist
-namespace eval ::so {}
-source $::env(IR_ACTIVITY)
-set pins 0
-set active 0
-foreach pin [get_pins -hierarchical *] {
-  incr pins
-  if {[info exists ::so::activity([string map {\\ {} / .} [get_full_name $pin]])]} {
-    incr active
+if {$stage eq "final"} {
+  namespace eval ::so {}
+  source $::env(IR_ACTIVITY)
+  set pins 0
+  set active 0
+  foreach pin [get_pins -hierarchical *] {
+    incr pins
+    if {[info exists ::so::activity([string map {\\ {} / .} [get_full_name $pin]])]} {
+      incr active
+    }
   }
-}
-if {$active < 0.95 * $pins} {
-  refuse "$::env(IR_ACTIVITY) gives the activity of $active of $pins pins; it belongs to another netlist"
+  if {$active < 0.95 * $pins} {
+    refuse "$::env(IR_ACTIVITY) gives the activity of $active of $pins pins; it belongs to another netlist"
+  }
+} else {
+  set density [expr {$::env(IR_CELL_DENSITY) * 1e-3}]
+  set estimated 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$density * $area}]
+    set estimated [expr {$estimated + $density * $area}]
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 
 # macros at the specification's full-load power
@@ -62,11 +90,18 @@ foreach inst [$block getInsts] {
 if {$macro_total == 0.0} {
   refuse "no SRAM macro found in the layout"
 }
-set power [sta::design_power [sta::cmd_scene]]
-set cell_power [expr {[lindex $power 3] - $macro_liberty}]
+if {$stage eq "final"} {
+  set power [sta::design_power [sta::cmd_scene]]
+  set cell_power [expr {[lindex $power 3] - $macro_liberty}]
+  puts [format "ir: standard cells %.2f mW from %d of %d pins' workload activity" [expr {$cell_power * 1e3}] $active $pins]
+} else {
+  set cell_power $estimated
+  puts [format "ir: standard cells %.2f mW estimated on %.1f um2 of cells at %s mW per um2" \
+    [expr {$cell_power * 1e3}] $cell_area $::env(IR_CELL_DENSITY)]
+}
 set full_load [expr {$cell_power + $macro_total}]
-puts [format "ir: full load %.2f mW: standard cells %.2f mW from %d of %d pins' workload activity, macros %.2f mW" \
-  [expr {$full_load * 1e3}] [expr {$cell_power * 1e3}] $active $pins [expr {$macro_total * 1e3}]]
+puts [format "ir: full load %.2f mW: standard cells %.2f mW, macros %.2f mW" \
+  [expr {$full_load * 1e3}] [expr {$cell_power * 1e3}] [expr {$macro_total * 1e3}]]
 
 # Each supply pin is a strap length on M9 under a bump pad of its own rail,
 # and every bump of the array over the block lands on at least one of them.
@@ -122,18 +157,18 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 # Static drop is linear in current, so the specification's 3% at 1.25 times
 # full load is 2.4% at full load.
 set limit 2.4
-set report [open $::env(BUILD_DIR)/ir.rpt w]
+set report [open $::env(BUILD_DIR)/ir_$stage.rpt w]
 set failed 0
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $::env(BUILD_DIR)/ir_$net.csv
+  analyze_power_grid -net $net -voltage_file $::env(BUILD_DIR)/ir_${stage}_$net.csv
   set worst -1.0
   set nodes 0
-  set csv [open $::env(BUILD_DIR)/ir_$net.csv]
+  set csv [open $::env(BUILD_DIR)/ir_${stage}_$net.csv]
   gets $csv
   while {[gets $csv line] >= 0} {
     set voltage [lindex [split $line ","] end]
     if {![string is double -strict $voltage]} {
-      refuse "ir_$net.csv: '$line' has no voltage"
+      refuse "ir_${stage}_$net.csv: '$line' has no voltage"
     }
     set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     set worst [expr {max($worst, $drop)}]
