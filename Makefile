@@ -237,6 +237,17 @@ handoff-check:
 	  --doc doc/integration.rst --reports "$(HANDOFF_REPORTS)" --sessions "$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(mode)_$(corner)))" || status=1; \
 	exit $$status
 
+# the base's synthesized netlist against release 1.4's, rebuilt from 0df99e1 when absent
+.PHONY: base-equivalence
+base-equivalence:
+	NUM_CORES=$(JOBS) scripts/base_equivalence.sh build/flow/synth.v
+
+# back-to-back tiles through resolve at 2,048 primitives against the specification's slot hold bound
+RESOLVE_HOLD_BUILD ?= build/resolve_hold
+.PHONY: resolve-hold
+resolve-hold:
+	scripts/resolve_hold.sh $(RESOLVE_HOLD_BUILD)
+
 # Murphi models; run outside CI
 model:
 	$(MAKE) -C model/murphi

@@ -56,8 +56,32 @@ ATTR_STRIDE = 64
 ATTR_BYTES = 48
 
 
+# A tile has 1,024 samples, so at most 1,024 primitives are visible and the list ends
+# within 4 KB at every size. Records are 8 KB apart at every PRIMS.
+RECORD_ALIGNMENT = 8192
+VISIBLE_MAX = ROWS * LANES
+
+
 def record_alignment(prims=PRIMS):
-    return 16384 if prims == 2048 else 8192
+    return RECORD_ALIGNMENT
+
+
+def visible_limit(prims=PRIMS):
+    return min(prims, VISIBLE_MAX)
+
+
+def list_group(prims=PRIMS):
+    # IDs that the list pass reads in one cycle: a macro row, or four of the eight at 2,048
+    return min(prims // 256, 4)
+
+
+def hold_bound(prims, visible):
+    # gpu cycles after TILE_END for which resolve keeps the slot, for the sorted sequence
+    # numbers of the visible primitives
+    groups = len({seq // list_group(prims) for seq in visible})
+    if prims == 2048:
+        return 167 + max(groups, (344 * len(visible) + 999) // 1000)
+    return 150 + max(groups, (34 * len(visible) + 99) // 100)
 
 
 def signed(value, bits):
@@ -291,10 +315,7 @@ class Tile:
         return writes
 
     def hold_bound(self):
-        # cycles after TILE_END for which resolve keeps the slot
-        visible = self.visible()
-        rows = len({seq // (self.prims // 256) for seq in visible})
-        return 150 + max(rows, (34 * len(visible) + 99) // 100)
+        return hold_bound(self.prims, self.visible())
 
 
 def write_bursts(writes):
@@ -317,7 +338,7 @@ def replay_stream(memory, address, attr_base, prims=PRIMS):
     descriptor = read(address)
     status = (descriptor >> 64) & 0xFFFFFFFF
     visible_count = (descriptor >> 32) & 0xFFFFFFFF
-    if not (status >> ST_COMPLETE) & 1 or (status >> ST_ABORTED) & 1 or visible_count > prims:
+    if not (status >> ST_COMPLETE) & 1 or (status >> ST_ABORTED) & 1 or visible_count > visible_limit(prims):
         return [ABORT_BEAT], True
 
     bitmap = 0

@@ -64,8 +64,8 @@ module vsr_ingress
   output logic         ingress_busy
 );
 
-  // record addresses are aligned to the record size
-  localparam int ADDR_LOW = (PRIMS > 1024) ? 14 : 13;
+  // records are 8 KB apart at every PRIMS
+  localparam int ADDR_LOW = 13;
   localparam int ADDR_BITS = 40 - ADDR_LOW;
   localparam int QUEUE_DEPTH = 4;
 

@@ -27,6 +27,12 @@ module vsr_rank #(
   localparam int LANES = 8;
   localparam int BYTES = 8;
 
+  // The word select is 32:1 at 2,048, too slow to mask and count behind it
+  // in one cycle, so it gets a register stage of its own there. The branches
+  // at 512 keep the statements of the last signed-off release, so that the
+  // base synthesizes to the same netlist.
+  localparam bit SELECT_STAGE = PRIMS > 1024;
+
   function automatic logic [3:0] popcount8(input logic [7:0] bits);
     logic [1:0] pair [4];
     logic [2:0] quad [2];
@@ -208,6 +214,28 @@ module vsr_rank #(
     .gated_clk   (lookup_clk)
   );
 
+  // byte counts a cycle after the select
+  if (SELECT_STAGE) begin : g_select_stage
+    logic select_held;
+    logic held_clk;
+
+    always_ff @(posedge gpu_clk) begin
+      if (gpu_reset) begin
+        select_held <= 1'b0;
+      end else begin
+        select_held <= lookup_en;
+      end
+    end
+
+    vsr_clock_gate u_held_gate (
+      .clk         (gpu_clk),
+      .reset       (gpu_reset),
+      .enable      (select_held),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_lookup
     logic [11:0]          tag;
     logic [WORD_BITS-1:0] word;
@@ -231,18 +259,45 @@ module vsr_rank #(
 
     assign masked = {word_bits[word_high][63:32], word_bits[word][31:0]} & below;
 
-    always_ff @(posedge lookup_clk) begin
-      lookup_valid[i] <= tag[11];
-      lookup_prefix[i] <= prefix[word_high];
-    end
+    if (SELECT_STAGE) begin : g_select
+      logic [63:0]           select_masked;
+      logic [COUNT_BITS-1:0] select_prefix;
+      logic                  select_valid;
 
-    // the copies equal the tag's word field whenever a lookup is taken
-    assert property (@(posedge gpu_clk) !lookup_en
-                     || (word == tag[6 +: WORD_BITS] && word_high == tag[6 +: WORD_BITS]));
-
-    for (genvar c = 0; c < BYTES; c++) begin : g_byte
       always_ff @(posedge lookup_clk) begin
-        lookup_count[i][4*c +: 4] <= popcount8(masked[8*c +: 8]);
+        select_masked <= masked;
+        select_prefix <= prefix[word_high];
+        select_valid <= tag[11];
+      end
+
+      // the copies equal the tag's word field whenever a lookup is taken
+      assert property (@(posedge gpu_clk) !lookup_en
+                       || (word == tag[6 +: WORD_BITS] && word_high == tag[6 +: WORD_BITS]));
+
+      always_ff @(posedge g_select_stage.held_clk) begin
+        lookup_valid[i] <= select_valid;
+        lookup_prefix[i] <= select_prefix;
+      end
+
+      for (genvar c = 0; c < BYTES; c++) begin : g_byte
+        always_ff @(posedge g_select_stage.held_clk) begin
+          lookup_count[i][4*c +: 4] <= popcount8(select_masked[8*c +: 8]);
+        end
+      end
+    end else begin : g_direct
+      always_ff @(posedge lookup_clk) begin
+        lookup_valid[i] <= tag[11];
+        lookup_prefix[i] <= prefix[word_high];
+      end
+
+      // the copies equal the tag's word field whenever a lookup is taken
+      assert property (@(posedge gpu_clk) !lookup_en
+                       || (word == tag[6 +: WORD_BITS] && word_high == tag[6 +: WORD_BITS]));
+
+      for (genvar c = 0; c < BYTES; c++) begin : g_byte
+        always_ff @(posedge lookup_clk) begin
+          lookup_count[i][4*c +: 4] <= popcount8(masked[8*c +: 8]);
+        end
       end
     end
   end

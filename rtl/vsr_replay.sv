@@ -37,16 +37,25 @@ module vsr_replay
   output logic         shd_abort
 );
 
-  localparam int ALIGN_BITS = (PRIMS > 1024) ? 14 : 13;
+  // A tile has 1,024 samples, so at most 1,024 primitives are visible and a
+  // record fits in 8 KB at every PRIMS.
+  localparam int ALIGN_BITS = 13;
+  localparam int VISIBLE_MAX = (PRIMS < 1024) ? PRIMS : 1024;
   localparam int BITMAP_BEATS = PRIMS / 128;
   localparam int BITMAP_BURSTS = PRIMS / 512;
   localparam int BEAT_BITS = $clog2(BITMAP_BEATS);
-  localparam int PRIM_BITS = $clog2(PRIMS) + 1;
+  localparam int PRIM_BITS = $clog2(VISIBLE_MAX) + 1;
   localparam int RANK_WORD_BITS = $clog2(PRIMS / 64);
-  localparam int LIST_BITS = $clog2(PRIMS / 4) + 1;
+  localparam int LIST_BITS = $clog2(VISIBLE_MAX / 4) + 1;
   localparam int INDEX_BURSTS = INDEX_BEATS / 4;
-  localparam int SKID_DEPTH = 4;
   localparam int CREDITS = 16;
+
+  // At 2,048 the rank lookups take one more stage (the registered word
+  // select), and the skid FIFO one more entry, so that a beat is still
+  // emitted every cycle while the shader is ready.
+  localparam bit SELECT_STAGE = PRIMS > 1024;
+  localparam int SKID_DEPTH = SELECT_STAGE ? 5 : 4;
+  localparam int SKID_BITS = $clog2(SKID_DEPTH);
 
   // read classes, in the order a record is read
   localparam logic [2:0] CLASS_DESC = 3'd0;
@@ -569,7 +578,7 @@ module vsr_replay
   assign desc_count = beat_data[63:32];
   assign desc_bad = beat_use
                  && beat_class == CLASS_DESC
-                 && (!beat_data[64 + ST_COMPLETE] || beat_data[64 + ST_ABORTED] || desc_count > 32'(PRIMS));
+                 && (!beat_data[64 + ST_COMPLETE] || beat_data[64 + ST_ABORTED] || desc_count > 32'(VISIBLE_MAX));
 
   always_ff @(posedge gpu_clk) begin
     if (gpu_reset || start) begin
@@ -749,27 +758,67 @@ module vsr_replay
     .lookup_entry (rank_entry)
   );
 
-  // beat control and attribute data beside the two rank stages
-  always_ff @(posedge gpu_clk) begin
-    if (gpu_reset) begin
-      lookup_valid <= 1'b0;
-      sum_valid <= 1'b0;
-    end else begin
-      lookup_valid <= gear_emit || abort_emit;
-      sum_valid <= lookup_valid;
-    end
-  end
+  // beat control and attribute data beside the rank stages
+  // The branches at 512 keep the statements of the last signed-off release,
+  // so that the base synthesizes to the same netlist. At 2,048 the attribute
+  // data takes its extra stage after lookup_attr, in held_attr.
+  if (SELECT_STAGE) begin : g_select_stage
+    logic select_valid;
+    logic select_kind;
+    logic select_last;
+    logic select_abort;
 
-  always_ff @(posedge gpu_clk) begin
-    if (gear_emit || abort_emit) begin
-      lookup_kind <= gear_kind || abort_emit;
-      lookup_last <= emit_last || abort_emit;
-      lookup_abort <= abort_emit;
+    always_ff @(posedge gpu_clk) begin
+      if (gpu_reset) begin
+        select_valid <= 1'b0;
+        lookup_valid <= 1'b0;
+        sum_valid <= 1'b0;
+      end else begin
+        select_valid <= gear_emit || abort_emit;
+        lookup_valid <= select_valid;
+        sum_valid <= lookup_valid;
+      end
     end
-    if (lookup_valid) begin
-      sum_kind <= lookup_kind;
-      sum_last <= lookup_last;
-      sum_abort <= lookup_abort;
+
+    always_ff @(posedge gpu_clk) begin
+      if (gear_emit || abort_emit) begin
+        select_kind <= gear_kind || abort_emit;
+        select_last <= emit_last || abort_emit;
+        select_abort <= abort_emit;
+      end
+      if (select_valid) begin
+        lookup_kind <= select_kind;
+        lookup_last <= select_last;
+        lookup_abort <= select_abort;
+      end
+      if (lookup_valid) begin
+        sum_kind <= lookup_kind;
+        sum_last <= lookup_last;
+        sum_abort <= lookup_abort;
+      end
+    end
+  end else begin : g_select_bypass
+    always_ff @(posedge gpu_clk) begin
+      if (gpu_reset) begin
+        lookup_valid <= 1'b0;
+        sum_valid <= 1'b0;
+      end else begin
+        lookup_valid <= gear_emit || abort_emit;
+        sum_valid <= lookup_valid;
+      end
+    end
+
+    always_ff @(posedge gpu_clk) begin
+      if (gear_emit || abort_emit) begin
+        lookup_kind <= gear_kind || abort_emit;
+        lookup_last <= emit_last || abort_emit;
+        lookup_abort <= abort_emit;
+      end
+      if (lookup_valid) begin
+        sum_kind <= lookup_kind;
+        sum_last <= lookup_last;
+        sum_abort <= lookup_abort;
+      end
     end
   end
 
@@ -796,8 +845,29 @@ module vsr_replay
     lookup_attr <= {gear_word[2], gear_word[1], gear_word[0]};
   end
 
-  always_ff @(posedge sum_attr_clk) begin
-    sum_attr <= lookup_attr;
+  if (SELECT_STAGE) begin : g_held_attr
+    logic        held_attr_clk;
+    logic [95:0] held_attr;
+
+    vsr_clock_gate u_held_attr_gate (
+      .clk         (gpu_clk),
+      .reset       (gpu_reset),
+      .enable      (g_select_stage.select_valid && !g_select_stage.select_kind),
+      .test_enable (scan_en),
+      .gated_clk   (held_attr_clk)
+    );
+
+    always_ff @(posedge held_attr_clk) begin
+      held_attr <= lookup_attr;
+    end
+
+    always_ff @(posedge sum_attr_clk) begin
+      sum_attr <= held_attr;
+    end
+  end else begin : g_sum_attr
+    always_ff @(posedge sum_attr_clk) begin
+      sum_attr <= lookup_attr;
+    end
   end
 
   // samples of pixel 0 then pixel 1
@@ -810,10 +880,10 @@ module vsr_replay
   // skid FIFO
   // A beat is emitted only against a free entry, so the shader ready input
   // reaches the output register and the FIFO read side alone.
-  logic [2:0]  skid_write;
-  logic [2:0]  skid_read;
-  logic        skid_pop;
-  logic [98:0] skid_entry [SKID_DEPTH];
+  logic [SKID_BITS:0] skid_write;
+  logic [SKID_BITS:0] skid_read;
+  logic               skid_pop;
+  logic [98:0]        skid_entry [SKID_DEPTH];
 
   for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_skid
     logic        skid_clk;
@@ -822,7 +892,7 @@ module vsr_replay
     vsr_clock_gate u_skid_gate (
       .clk         (gpu_clk),
       .reset       (gpu_reset),
-      .enable      (sum_valid && skid_write[1:0] == 2'(e)),
+      .enable      (sum_valid && skid_write[SKID_BITS-1:0] == SKID_BITS'(e)),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
@@ -837,19 +907,48 @@ module vsr_replay
   assign skid_pop = skid_write != skid_read && (!shd_valid_q || shd_ready);
   assign in_flight_next = in_flight + {2'd0, gear_emit || abort_emit} - {2'd0, skid_pop};
 
-  always_ff @(posedge gpu_clk) begin
-    if (gpu_reset) begin
-      skid_write <= 3'd0;
-      skid_read <= 3'd0;
-      in_flight <= 3'd0;
-    end else begin
-      if (sum_valid) begin
-        skid_write <= skid_write + 3'd1;
+  // five entries: the top pointer bit flips on each pass through them
+  if (SELECT_STAGE) begin : g_skid_lap
+    logic [SKID_BITS:0] skid_write_next;
+    logic [SKID_BITS:0] skid_read_next;
+
+    assign skid_write_next = (skid_write[SKID_BITS-1:0] == SKID_BITS'(SKID_DEPTH - 1))
+                           ? {!skid_write[SKID_BITS], SKID_BITS'(0)}
+                           : skid_write + 1'b1;
+    assign skid_read_next = (skid_read[SKID_BITS-1:0] == SKID_BITS'(SKID_DEPTH - 1))
+                          ? {!skid_read[SKID_BITS], SKID_BITS'(0)}
+                          : skid_read + 1'b1;
+
+    always_ff @(posedge gpu_clk) begin
+      if (gpu_reset) begin
+        skid_write <= '0;
+        skid_read <= '0;
+        in_flight <= 3'd0;
+      end else begin
+        if (sum_valid) begin
+          skid_write <= skid_write_next;
+        end
+        if (skid_pop) begin
+          skid_read <= skid_read_next;
+        end
+        in_flight <= in_flight_next;
       end
-      if (skid_pop) begin
-        skid_read <= skid_read + 3'd1;
+    end
+  end else begin : g_skid_wrap
+    always_ff @(posedge gpu_clk) begin
+      if (gpu_reset) begin
+        skid_write <= 3'd0;
+        skid_read <= 3'd0;
+        in_flight <= 3'd0;
+      end else begin
+        if (sum_valid) begin
+          skid_write <= skid_write + 3'd1;
+        end
+        if (skid_pop) begin
+          skid_read <= skid_read + 3'd1;
+        end
+        in_flight <= in_flight_next;
       end
-      in_flight <= in_flight_next;
     end
   end
 
@@ -865,7 +964,7 @@ module vsr_replay
   );
 
   always_ff @(posedge out_clk) begin
-    shd_data <= skid_entry[skid_read[1:0]][95:0];
+    shd_data <= skid_entry[skid_read[SKID_BITS-1:0]][95:0];
   end
 
   always_ff @(posedge out_clk) begin
@@ -874,7 +973,7 @@ module vsr_replay
       shd_last <= 1'b0;
       shd_abort <= 1'b0;
     end else begin
-      {shd_abort, shd_last, shd_kind} <= skid_entry[skid_read[1:0]][98:96];
+      {shd_abort, shd_last, shd_kind} <= skid_entry[skid_read[SKID_BITS-1:0]][98:96];
     end
   end
 

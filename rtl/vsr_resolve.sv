@@ -65,7 +65,8 @@ module vsr_resolve
   localparam int GROUP_BITS = $clog2(BLOCK_GROUPS);
   localparam int BLOCKS = PRIMS / 128;
   localparam int BLOCK_BITS = $clog2(BLOCKS);
-  localparam int BASE_LSB = $clog2(4096 + 4 * PRIMS);
+  // the list holds at most 1,024 IDs, so a record fits in 8 KB at every PRIMS
+  localparam int BASE_LSB = 13;
   localparam int BASE_BITS = 40 - BASE_LSB;
   localparam int LINE_BITS = BASE_LSB - 6;
   localparam int LIST_BITS = $clog2(PRIMS / 4);

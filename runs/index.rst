@@ -256,6 +256,9 @@ first global route. Area is the placed design area including the 14 macros.
 
 Other records:
 
+- :doc:`r31-base-equivalence`: the base's synthesized netlist after the derivative's RTL
+  changes, equal in text to release 1.4's, and the check failing on a netlist with one
+  inverter swapped.
 - :doc:`r33-groute-estimate`: the global-route estimate's lengths, capacitance, resistance
   and slews against the extraction on the worst hold paths at FF, on trial r28's databases.
 - :doc:`r29-groute-hold-view`: where the global-route hold view parts from sign-off, by

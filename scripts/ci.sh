@@ -38,6 +38,7 @@ base() {
 derivative() {
   step otley_vsr_2k function signoff run signoff/otley_vsr_2k.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_otley_vsr_2k
+  step otley_vsr_2k resolve-hold make resolve-hold
   step otley_vsr_2k synth make synth LEVEL=otley_vsr_2k
   step otley_vsr_2k early signoff run signoff/otley_vsr_2k.toml --early build/flow_2k/synth.v -j 4 \
     --out build/signoff/early_otley_vsr_2k
@@ -53,4 +54,4 @@ cat build/ci/common.steps build/ci/otley_vsr.steps build/ci/otley_vsr_2k.steps
 passed=$(cat build/ci/*.steps | grep -c '^PASS ')
 failed=$(cat build/ci/*.steps | grep -c '^FAIL ')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]

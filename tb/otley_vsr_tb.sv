@@ -6,12 +6,19 @@ module otley_vsr_tb;
   localparam int RESET_CYCLES = 8;
   localparam int FABRIC_PERIOD_PS = 1250;
 
-  localparam int STIM_SIZE = 16384;
+  localparam int STIM_SIZE = 65536;
   localparam int IMAGE_SIZE = 16384;
   localparam int PRELOAD_SIZE = 4096;
   localparam int WATCHDOG_NS = 400000;
   localparam int STEP_LIMIT = 200000;
   localparam int IDLE_SETTLE = 8;
+
+  // the derivative at PRIMS = 2,048 has its own cases
+`ifdef OTLEY_VSR_2K
+  localparam string CASES = "tests/cases/2k/";
+`else
+  localparam string CASES = "tests/cases/";
+`endif
 
   // stimulus operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -116,7 +123,11 @@ module otley_vsr_tb;
   int gpu_period_ps;
   int fabric_period_ps;
 
+`ifdef OTLEY_VSR_2K
+  otley_vsr_2k dut (
+`else
   otley_vsr dut (
+`endif
     .gpu_clk      (gpu_clk),
     .gpu_rst_n    (gpu_rst_n),
     .fabric_clk   (fabric_clk),
@@ -823,7 +834,7 @@ module otley_vsr_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    folder = {"tests/cases/", test, "/"};
+    folder = {CASES, test, "/"};
     idle_test = test == "idle";
     for (int index = 0; index < STIM_SIZE; index++)
       stim[index] = '0;

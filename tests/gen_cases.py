@@ -100,11 +100,22 @@ def address_range(low, high):
     return (low & vm.ADDRESS_MASK) | ((high & vm.ADDRESS_MASK) << 40)
 
 
+# array sizes of the bench
+STIM_SIZE = 65536
+IMAGE_SIZE = 16384
+SHADER_SIZE = 65536
+PRELOAD_SIZE = 4096
+
+# levels: PRIMS and the folder of their cases under tests/cases
+LEVELS = ((512, ""), (2048, "2k"))
+
+
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, prims):
         self.name = name
+        self.prims = prims
         self.rng = random.Random(seed)
-        self.model = vm.Vsr()
+        self.model = vm.Vsr(prims)
         self.ops = []
         self.shader = []
         self.image = []
@@ -164,9 +175,8 @@ class Case:
         if self.exact_image:
             self.take_streams()
             self.image = [(IMAGE_EXACT, entry) for entry in self.model.memory.image()]
-        # array sizes of the bench
-        assert len(self.ops) < 16384 and len(self.image) <= 16384
-        assert len(self.shader) <= 65536 and len(self.preload) <= 4096
+        assert len(self.ops) < STIM_SIZE and len(self.image) <= IMAGE_SIZE
+        assert len(self.shader) <= SHADER_SIZE and len(self.preload) <= PRELOAD_SIZE
         with open(os.path.join(folder, "stim.hex"), "w") as out:
             out.write(GENERATED + "\n")
             for code, data in self.ops + [(OP_END, 0)]:
@@ -230,18 +240,22 @@ def attr_base(rng):
 
 # runs
 
-def run_workload():
-    case = Case("workload", 101)
+def run_workload(prims):
+    case = Case("workload", 101, prims)
     rng = case.rng
     # the rate counts from the moment the block is out of reset
     case.idle()
     case.send(vm.set_attr(attr_base(rng)))
     ring = [0x0040_0000 + RECORD_STEP * n for n in range(16)]
-    hold = 150
+    hold = vm.hold_bound(prims, [])
     factors = [1.0, 1.0, 1.05, 1.1, 1.2, 1.35, 1.5, 1.8]
     for number in range(40):
         length = int(hold * factors[number % len(factors)]) + 2
         headers = rng.randrange(12, 48)
+        if prims > 1024 and number % 16 == 11:
+            # sequence numbers up to the top of the range
+            headers = prims - rng.randrange(0, 64)
+            length = headers + 200
         packets = random_tile(rng, ring[number % 16], headers, length - headers - 2)
         replay_at = None
         if number >= 4 and number % 3 == 1:
@@ -254,22 +268,23 @@ def run_workload():
     return case
 
 
-def run_idle():
-    case = Case("idle", 102)
+def run_idle(prims):
+    case = Case("idle", 102, prims)
     case.gap(3000)
     case.check_error()
     return case
 
 
-def run_replay():
-    case = Case("replay", 103)
+def run_replay(prims):
+    case = Case("replay", 103, prims)
     rng = case.rng
-    source = vm.Vsr()
+    source = vm.Vsr(prims)
     addresses = []
+    sizes = [3, 40, 120, 9, 60, 1] if prims <= 1024 else [3, 40, prims, 9, 1500, 1]
     for number in range(6):
         address = 0x0200_0000 + RECORD_STEP * number
         addresses.append(address)
-        headers = [3, 40, 120, 9, 60, 1][number]
+        headers = sizes[number]
         for packet in random_tile(rng, address, headers, 3 * headers + 20):
             source.accept(packet)
 
@@ -278,16 +293,28 @@ def run_replay():
     for packet in [vm.tile_begin(empty, 0, vm.LESS), vm.header(7, 0, 100, 0, 0), vm.block(0xFFFF, 3), vm.tile_end()]:
         source.accept(packet)
     addresses.append(empty)
-    for number, status in ((7, 0), (8, 3), (9, 1)):
+    corrupt = {9: 2000} if prims <= 1024 else {9: 1025, 10: prims, 11: prims + 1}
+    for number, status in ((7, 0), (8, 3)) + tuple((number, 1) for number in corrupt):
         address = 0x0200_0000 + RECORD_STEP * number
-        count = 2000 if number == 9 else 5
+        count = corrupt.get(number, 5)
         source.memory.write(address >> 4, count | (count << 32) | (status << 64))
         addresses.append(address)
+    order = [0, 1, 2, 6, 7, 3, 4, 8, 5, 9, 1, 2]
+    if prims > 1024:
+        # every second sequence number visible, so the count is at its limit of 1,024
+        address = 0x0200_0000 + RECORD_STEP * 12
+        source.accept(vm.tile_begin(address))
+        for seq in range(prims):
+            source.accept(vm.header(rng.getrandbits(32), seq, 1 << 20, 0, 0))
+            if seq % 2 == 0:
+                source.accept(vm.block(1 << (seq // 2 % 16), seq // 32))
+        source.accept(vm.tile_end())
+        addresses.append(address)
+        order += [10, 12, 11]
 
     case.model.memory = source.memory
     case.preload = source.memory.image()
     case.send(vm.set_attr(attr_base(rng)))
-    order = [0, 1, 2, 6, 7, 3, 4, 8, 5, 9, 1, 2]
     for position, number in enumerate(order):
         case.send(vm.replay(addresses[number] | rng.getrandbits(13)))
         if position == 5:
@@ -338,8 +365,8 @@ def hazard_tile(rng, address, function, clear):
     return packets
 
 
-def run_ordering():
-    case = Case("ordering", 104)
+def run_ordering(prims):
+    case = Case("ordering", 104, prims)
     rng = case.rng
     case.send(vm.set_attr(attr_base(rng)))
     clears = {vm.LESS: (vm.DEPTH_MAX, None), vm.LEQUAL: (vm.DEPTH_MAX, None), vm.GREATER: (0, None),
@@ -359,8 +386,8 @@ def run_ordering():
     return case
 
 
-def run_short_tiles():
-    case = Case("short_tiles", 105)
+def run_short_tiles(prims):
+    case = Case("short_tiles", 105, prims)
     rng = case.rng
     case.idle()
     case.send(vm.set_attr(attr_base(rng)))
@@ -370,16 +397,19 @@ def run_short_tiles():
         if number % 4 == 3:
             case.send(vm.replay(address))
 
-    # one visible primitive in each ID row
+    # one visible primitive in each group of IDs that the list pass reads in a cycle
     address = case.record_address()
-    rows = 256
-    per_row = vm.PRIMS // rows
+    per_row = vm.list_group(prims)
+    rows = prims // per_row
     packets = [vm.tile_begin(address)]
-    for seq in range(vm.PRIMS):
+    for seq in range(prims):
         packets.append(vm.header(rng.getrandbits(32), seq, 1 << 20, 0, 0))
         row = seq // per_row
         if seq % per_row == row % per_row:
-            packets.append(vm.block(0xF << (4 * (row % 4)), row // 4))
+            if rows <= 256:
+                packets.append(vm.block(0xF << (4 * (row % 4)), row // 4))
+            else:
+                packets.append(vm.block(0x3 << (2 * (row % 8)), row // 8))
     packets.append(vm.tile_end())
     case.send(*packets)
     sparse = address
@@ -393,18 +423,44 @@ def run_short_tiles():
     case.stall_check(False)
 
     # Single-sample primitives, so that each bitmap bit is set through one set port alone.
-    # The port of sequence number n is (n + rotation) mod 8, so the eight tiles take every
-    # bit through every port.
-    for rotation in range(8):
-        packets = [vm.tile_begin(case.record_address())]
-        used = [0] * 16
-        for seq in range(vm.PRIMS):
-            packets.append(vm.header(rng.getrandbits(32), seq, 1 << 20, 0, 0))
-            lane = (seq + rotation) % 8 + 8 * (seq // 8 % 2)
-            packets.append(vm.block(1 << lane, used[lane]))
-            used[lane] += 1
-        packets.append(vm.tile_end())
-        case.send(*packets)
+    # The port of sequence number n is (n + rotation) mod 8, so the eight rotations take
+    # every bit through every port. A tile has 1,024 samples, so above that the bits are
+    # split over tiles, each with every header and blocks for its own part.
+    if prims <= vm.VISIBLE_MAX:
+        for rotation in range(8):
+            packets = [vm.tile_begin(case.record_address())]
+            used = [0] * 16
+            for seq in range(prims):
+                packets.append(vm.header(rng.getrandbits(32), seq, 1 << 20, 0, 0))
+                lane = (seq + rotation) % 8 + 8 * (seq // 8 % 2)
+                packets.append(vm.block(1 << lane, used[lane]))
+                used[lane] += 1
+            packets.append(vm.tile_end())
+            case.send(*packets)
+    else:
+        # A half-row holds the numbers first + 256a + 32b + c for b = 0 to 7, on port
+        # (b + rotation) mod 8, so no two ports of a cycle set bits of one 32-bit line.
+        for rotation in range(8):
+            for first in range(0, prims, vm.VISIBLE_MAX):
+                packets = [vm.tile_begin(case.record_address())]
+                for seq in range(first + vm.VISIBLE_MAX):
+                    packets.append(vm.header(rng.getrandbits(32), seq, 1 << 20, 0, 0))
+                    if seq >= first:
+                        offset = seq - first
+                        half = 32 * (offset >> 8) + (offset & 31)
+                        lane = 8 * (half % 2) + ((offset >> 5) + rotation) % 8
+                        packets.append(vm.block(1 << lane, half // 2))
+                packets.append(vm.tile_end())
+                case.send(*packets)
+
+        # one visible group in the last visible 128-bit block of the bitmap, for each block
+        for number in range(prims // 128):
+            last = 128 * number + 4 * (5 * number % 32) + number % 4
+            packets = [vm.tile_begin(case.record_address())]
+            for seq in range(last + 1):
+                packets.append(vm.header(rng.getrandbits(32), seq, 1 << 20, 0, 0))
+            packets += [vm.block(1 << (number % 16), number), vm.tile_end()]
+            case.send(*packets)
 
     for _ in range(6):
         case.send(*random_tile(rng, case.record_address(), 1, 8))
@@ -413,8 +469,8 @@ def run_short_tiles():
     return case
 
 
-def run_fast_clear():
-    case = Case("fast_clear", 106)
+def run_fast_clear(prims):
+    case = Case("fast_clear", 106, prims)
     rng = case.rng
     case.send(vm.set_attr(attr_base(rng)))
     addresses = [case.record_address() for _ in range(8)]
@@ -436,8 +492,8 @@ def run_fast_clear():
     return case
 
 
-def run_errors():
-    case = Case("errors", 107)
+def run_errors(prims):
+    case = Case("errors", 107, prims)
     rng = case.rng
     junk = rng.getrandbits
     case.send(vm.set_attr(attr_base(rng) | junk(6)))
@@ -467,13 +523,15 @@ def run_errors():
     case.send(vm.header(32, 2, 1 << 23, 0, 0), vm.block(0x00F0, 2))
     case.send(vm.header(33, 1, 1 << 23, 0, 0), vm.block(0x0F00, 2), vm.tile_end())
 
-    # the last legal sequence number, then beyond it
+    # The last legal sequence number, then beyond it. At 2,048 the field has no value
+    # beyond it, and the next header wraps to 0, out of sequence.
     case.send(vm.tile_begin(addresses[2]))
-    for seq in range(vm.PRIMS):
+    marked = (0, 511, 1022, 1023) if prims <= 1024 else (0, 511, 1023, 1024, 2046, 2047)
+    for seq in range(prims):
         case.send(vm.header(0x1000 + seq, seq, (seq + 1) << 8, 0, 0) | (junk(7) << 119))
-        if seq in (0, 511, 1022, 1023):
+        if seq in marked:
             case.send(vm.block(1 << (seq % 16), seq % 64))
-    case.send(vm.header(0x9999, vm.PRIMS, 0, 0, 0), vm.block(0xFFFF, 7))
+    case.send(vm.header(0x9999, prims, 0, 0, 0), vm.block(0xFFFF, 7))
     case.send(vm.header(0x9998, 1500, 0, 0, 0), vm.block(0xFFFF, 8), vm.tile_end())
     case.check_error()
     case.send(vm.clear_error())
@@ -498,8 +556,8 @@ def run_errors():
     return case
 
 
-def run_interlock():
-    case = Case("interlock", 108)
+def run_interlock(prims):
+    case = Case("interlock", 108, prims)
     rng = case.rng
     base = [attr_base(rng), attr_base(rng)]
     addresses = [case.record_address() for _ in range(4)]
@@ -612,8 +670,8 @@ def wake(case):
     case.check_error()
 
 
-def run_backpressure():
-    case = Case("backpressure", 109)
+def run_backpressure(prims):
+    case = Case("backpressure", 109, prims)
     rng = case.rng
     case.memory(aw=40, w=55, b=50, ar=35, r=60, read_min=1, read_max=40, write_min=0, write_max=30)
     case.shader_stall(40)
@@ -705,13 +763,13 @@ def visible_ids(memory, address):
 
 
 class ResetCase(Case):
-    def __init__(self, name, seed):
-        super().__init__(name, seed)
+    def __init__(self, name, seed, prims):
+        super().__init__(name, seed, prims)
         self.exact_image = False
         self.base = attr_base(self.rng)
 
     def fresh(self, memory=None):
-        self.model = vm.Vsr(memory=memory)
+        self.model = vm.Vsr(self.prims, memory=memory)
         self.model.attr_base = self.base
         self.streams_taken = 0
 
@@ -876,8 +934,8 @@ class ResetCase(Case):
         self.take_streams(ROLE_REQUIRED)
 
 
-def run_reset_gpu():
-    case = ResetCase("reset_gpu", 110)
+def run_reset_gpu(prims):
+    case = ResetCase("reset_gpu", 110, prims)
     case.memory(read_min=20, read_max=40)
     case.send(vm.set_attr(case.base))
     episode = 0
@@ -935,8 +993,8 @@ def run_reset_gpu():
     return case
 
 
-def run_reset_fabric():
-    case = ResetCase("reset_fabric", 111)
+def run_reset_fabric(prims):
+    case = ResetCase("reset_fabric", 111, prims)
     case.memory(read_min=40, read_max=40)
     case.send(vm.set_attr(case.base))
     episode = 0
@@ -971,8 +1029,8 @@ def run_reset_fabric():
     return case
 
 
-def run_reset_both():
-    case = ResetCase("reset_both", 112)
+def run_reset_both(prims):
+    case = ResetCase("reset_both", 112, prims)
     case.memory(read_min=20, read_max=60)
     case.send(vm.set_attr(case.base))
     episode = 0
@@ -1029,9 +1087,10 @@ RUNS = [run_workload, run_idle, run_replay, run_ordering, run_short_tiles, run_f
 
 
 def generate(folder):
-    for run in RUNS:
-        case = run()
-        case.write(os.path.join(folder, case.name))
+    for prims, level in LEVELS:
+        for run in RUNS:
+            case = run(prims)
+            case.write(os.path.join(folder, level, case.name))
 
 
 def same_tree(left, right):

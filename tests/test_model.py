@@ -179,6 +179,48 @@ class SlotHold(unittest.TestCase):
         self.assertEqual(block.holds, [150 + 256])
 
 
+class Derivative(unittest.TestCase):
+    # PRIMS = 2,048: records 8 KB apart, V checked against 1,024, R in groups of four
+
+    def run_at(self, *packets, memory=None):
+        block = vm.Vsr(2048, memory)
+        for packet in packets:
+            block.accept(packet)
+        return block
+
+    def test_records_are_8_kb_apart(self):
+        block = self.run_at(vm.tile_begin(RECORD + 0x2000 + 0x1FF0), vm.header(1, 0, 0, 0, 0), vm.tile_end())
+        self.assertIn((RECORD + 0x2000) // 16, block.memory.beats)
+        # a 256-byte bitmap at offset 64
+        for beat in range(16):
+            self.assertEqual(block.memory.beats[(RECORD + 0x2000 + 64) // 16 + beat], (0, 0xFFFF))
+
+    def test_visible_count_is_checked_against_1024(self):
+        for count, aborted in ((1024, False), (1025, True), (2048, True), (2049, True)):
+            memory = vm.Memory()
+            memory.write(RECORD // 16, count | (count << 32) | (1 << 64))
+            block = self.run_at(vm.set_attr(ATTR), vm.replay(RECORD), memory=memory)
+            self.assertEqual(block.streams[0] == [vm.ABORT_BEAT], aborted, f"count {count}")
+
+    def test_hold_counts_groups_of_four(self):
+        # one visible primitive in each group of four: 512 groups, against 256 rows of eight
+        visible = list(range(0, 2048, 4))
+        self.assertEqual(vm.hold_bound(2048, visible), 167 + 512)
+        self.assertEqual(vm.hold_bound(2048, []), 167)
+        self.assertEqual(vm.hold_bound(2048, list(range(1024))), 167 + 353)
+        self.assertEqual(vm.hold_bound(512, list(range(0, 512, 2))), 150 + 256)
+
+    def test_sequence_numbers_reach_2047(self):
+        packets = [vm.tile_begin(RECORD)]
+        packets += [vm.header(n, n, 1 << 20, 0, 0) for n in range(2048)]
+        packets += [vm.block(1, 0), vm.tile_end()]
+        block = self.run_at(*packets)
+        self.assertEqual(block.memory.beats[RECORD // 16][0], (1 << 64) | (1 << 32) | 2048)
+        self.assertEqual(block.memory.beats[(RECORD + 4096) // 16], (2047, 0x000F))
+        self.assertEqual(block.memory.beats[(RECORD + 64) // 16 + 15][0], 1 << 127)
+        self.assertFalse(block.error)
+
+
 class WriteBursts(unittest.TestCase):
     def test_bursts_of_a_record(self):
         # 27 bursts and one more for every 16 visible IDs or part of them
