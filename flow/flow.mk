@@ -17,7 +17,11 @@ ID_MACRO_512 = fakeram_256x64
 ID_MACRO_1024 = fakeram_256x128
 ID_MACRO_2048 = fakeram7_256x256
 ID_MACRO = $(ID_MACRO_$(PRIMS))
-NUM_CORES = 8
+# Threads of each level's flow. A run repeats exactly only at its own thread
+# count, and side by side the two levels take the machine's 15 cores.
+NUM_CORES_otley_vsr = 8
+NUM_CORES_otley_vsr_2k = 7
+NUM_CORES = $(NUM_CORES_$(LEVEL))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
