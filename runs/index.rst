@@ -253,6 +253,16 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,249
+   * - :doc:`r30-derivative-first-synthesis` (``otley_vsr_2k``, PRIMS 2,048)
+     - 13420fd
+     - synthesis (125,944 cells), floorplan sized at 52% and placement
+     - 128,508
+     - -26.7 / -224.8
+     - +71.1 / 0
+     - not analysed
+     - 0.20% of tiles
+     - n/a
+     - 25,844
 
 Other records:
 
