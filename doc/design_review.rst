@@ -8,13 +8,18 @@ of the protocol models that changed the design beyond those cases. The change of
 clocking for idle power (root clock gates, specification, Root clock gates) was reviewed
 in the same way before it was built, and its findings are G1 to G7. A reading of the
 hand-off set, scripts and records of release 1.1 found H1 to H5, and the SRAM views'
-flat check values gave E1. Each row gives the fix and the test or run that covers it.
+flat check values gave E1. The plan for the derivative ``otley_vsr_2k`` at 2,048
+primitives was reviewed against its budgets before its work began, and its findings are
+D1 to D5. Each row gives the fix and the test or run that covers it.
 
 Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected with
 ``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and sign-off's gatesim
-runs them on the synthesized and the final netlist (run r17). The two Murphi models are
-described in the specification (Protocol models). Every finding is closed by its test
-or run.
+runs them on the synthesized and the final netlist (run r17). With the bench define
+``OTLEY_VSR_2K`` the same runs take the derivative's cases in ``tests/cases/2k``, and all
+twelve pass on its RTL. The two Murphi models are described in the specification
+(Protocol models). Every finding up to E1 is closed by its test or run. D2 is open until
+the derivative's placed timing with the registered select stage is recorded, and D5
+until CI's time is measured at the release.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +421,81 @@ or run.
      - sign-off of the ECO configuration (run r20): hold +0.001 ps with the margin at FF;
        sign-off of release 1.4 (run r26, ``--release``) with the margin in both modes'
        committed constraints: hold +0.45 ps at FF, every SRAM check met.
+   * - D1
+     - At 2,048, back-to-back tiles of TILE_BEGIN, one header, 148 blocks and TILE_END
+       record in 151 cycles, inside the base's bound 150 + max(R, ⌈0.34·V⌉) at
+       V = R = 1. Each record is 115 write beats, 158 cycles of port time, so once the W
+       FIFO and the write queue fill, every TILE_BEGIN waits about 7 cycles and
+       ``stream_rate`` settles near 0.96. The 150 cycles were derived at 512, where the
+       previous record's tail is 5 beats, and at 2,048 it is 17. The model also counted R
+       in rows of eight IDs, where the list pass reads groups of four.
+     - high
+     - The bound at 2,048 is derived again as 167 + max(R, ⌈0.344·V⌉) with R in groups
+       of four IDs (specification, Slot hold at 2,048). The reference model counts R the
+       same way, and the derivative's workload takes its shortest tiles from that bound.
+     - ``make resolve-hold`` (the resolve unit with its stores, bitmap, crossings and
+       AXI4 manager, back-to-back tiles at 2,048, in CI): no tile at the bound stalls in
+       seven cases, and the tightest needs a fixed part of 157 cycles. It fails with the
+       fixed part at 150 (76 stall cycles over 16 tiles with nothing visible) and at 156.
+       The derivative's ``workload`` (``stream_rate`` 1.0) and ``short_tiles``
+       (``short_tile_rate`` 0.9557).
+   * - D2
+     - Any replay at 2,048. The rank lookup's first stage selects one of ``PRIMS``/64
+       words, masks it and counts its bytes in one cycle. At 512 the 8:1 select was the
+       worst path (-34.4 ps, run r13) until each lane got two select copies. At 2,048 it
+       is 32:1 with four times the load, an estimated miss of about 100 ps at SS. The
+       first draft of the plan also put the rank copy in the centre, away from the lookup
+       registers in the east.
+     - high
+     - A registered select stage under a generate on ``PRIMS`` (specification, Rank
+       lookup at 2,048). The shader FIFO gets a fifth entry, and its free-entry check
+       counts the beats in all three lookup stages. The rank copy stays with replay in the
+       east. The base's netlist is unchanged (run r31).
+     - The derivative's placed timing at SS within 5% of the period. Run r30, placed
+       before the stage was added, misses by 26.7 ps (2.9%) on resolve's list-pass queue,
+       with no rank lookup path among the failing ones. Placed and routed timing with the
+       stage is not yet recorded. The replay runs of the derivative's bench
+       (``replay``, ``backpressure``, ``interlock`` and the three reset runs) pass with
+       the stage.
+   * - D3
+     - A driver that spaces records 8 KB apart, as at 512 and 1,024, puts tiles at
+       0x40_0000 and 0x40_2000 in one 16 KB record of the derivative, and a REPLAY of the
+       first returns the second. A tile has 1,024 samples, so V is at most 1,024 and the
+       list ends within 4 KB. Replay's check of V against ``PRIMS`` left counts of 1,025
+       to 2,048 unflagged, and the all-bits set-port run needed 128 rows a lane where a
+       lane has 64.
+     - medium
+     - Records are 8 KB apart at every ``PRIMS``, replay checks V against
+       min(``PRIMS``, 1,024), and the all-bits run takes two tiles for each port
+       rotation.
+     - The derivative's ``replay`` (visible counts of 1,025, 2,048 and 2,049 each end in
+       an abort beat, and a record with exactly 1,024 visible replays normally) and
+       ``short_tiles`` (the split set-port tiles). The reference model's tests at 2,048
+       (``make check-cases``, in CI).
+   * - D4
+     - The derivative's first CI run. A wrapper top puts its instance name in front of
+       every flat path, so the floorplan's macro queries place no macro and the crossing
+       lists match nothing. The base's common sign-off file named the base's design file
+       and included its limits, and included files can't override each other, so the
+       derivative would be held to the base's die area and ID macro power.
+     - medium
+     - Both tops include one port list and one body, so the derivative's flat names
+       equal the base's. The shared settings are in ``signoff/common.toml``, which has no
+       limits and no design file, and each level's configuration includes it beside its
+       own limits.
+     - ``signoff run signoff/otley_vsr_2k.toml --only lock,design,bench,coverage,mutants``
+       in CI (lock and design pass). Run r30: the base's floorplan script placed all 14
+       of the derivative's macros by query. The derivative's part of CI ends at synthesis
+       until its outline is fixed, so ``scripts/check_floorplan.py`` does not yet run on
+       it in CI.
+   * - D5
+     - Base CI takes about 18 to 21 minutes. The derivative adds a bench, coverage and
+       mutants on a design about 1.7 times larger, and early checks that need a synthesis
+       of about 118,000 cells, so the two levels in series would take about 35 to 40
+       minutes.
+     - medium
+     - The two levels run side by side in CI (``scripts/ci.sh``), and the derivative's
+       part ends at synthesis and its early checks until its outline is fixed.
+     - CI's time from a fresh clone, to be recorded at the release. It is not yet
+       measured with both levels. The base alone last took 20 minutes 41 seconds from a
+       fresh clone (run r14).

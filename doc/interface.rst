@@ -4,8 +4,9 @@ Otley-VSR interface
 Otley-VSR takes the rasterizer stream on its west edge, sends the shader stream and two
 status outputs on its east edge, and reads and writes memory through an AXI4 manager on
 its south edge. The rasterizer and shader ports are clocked by ``gpu_clk`` and the AXI4
-port by ``fabric_clk``. Everything below holds at ``PRIMS`` = 512, the value built, unless
-a value for another ``PRIMS`` is given.
+port by ``fabric_clk``. The derivative ``otley_vsr_2k`` has the same ports and behaves
+alike at ``PRIMS`` = 2,048. Everything below holds at ``PRIMS`` = 512 (``otley_vsr``),
+and values at 2,048 (``otley_vsr_2k``) are given where they differ.
 
 
 Ports
@@ -281,7 +282,8 @@ Primitive header (kind 1)
      - unsigned
    * - ``seq``
      - [42:32]
-     - tile-local sequence number, 0 for the tile's first header
+     - tile-local sequence number, 0 for the tile's first header, up to ``PRIMS`` - 1
+       (2,047 at 2,048, the whole field)
    * - ``z0``
      - [70:43]
      - unsigned 24.4 fixed point, depth at sample (0, 0) of the tile
@@ -338,8 +340,8 @@ The opcode is ``rast_data[125:122]``.
      - reserved
      - the packet is malformed
 
-A record address is aligned to the record size. Bits [12:0] are taken as 0 at ``PRIMS``
-512 and 1,024 (8 KB), and bits [13:0] at 2,048 (16 KB).
+A record address is aligned to the record size, 8 KB at every ``PRIMS``, and its bits
+[12:0] are taken as 0.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +477,10 @@ A dropped header advances neither the next sequence number nor the header count,
 header count is the number of accepted headers. Because a dropped header clears the
 valid-header flag, the coverage blocks that follow it are dropped as ORPHAN until the next
 accepted header. A header that fails both checks sets only OVERFLOW. At ``PRIMS`` =
-2,048 an 11-bit seq cannot reach ``PRIMS``, so a header after 2,048 accepted ones sets
-SEQUENCE.
+2,048 the 11-bit seq cannot reach ``PRIMS``, so OVERFLOW is never set. A header sent
+after 2,048 accepted ones carries a seq that has wrapped below 2,048, differs from the
+next sequence number (2,048) and is dropped as SEQUENCE, as are the blocks behind it as
+ORPHAN.
 
 
 Status outputs
@@ -535,7 +539,7 @@ byte A + 16k + j is carried on bits [8j+7:8j] of beat k.
      - 16
      - descriptor
    * - 64
-     - ``PRIMS``/8 (64)
+     - ``PRIMS``/8 (64, 256 at 2,048)
      - visibility bitmap
    * - 512
      - 1,536
@@ -544,7 +548,8 @@ byte A + 16k + j is carried on bits [8j+7:8j] of beat k.
      - 4·V
      - visible-ID list
 
-No other byte of the record is written.
+No other byte of the record is written. A tile has 1,024 samples, so V is at most 1,024
+and the list ends by offset 8,192. A record therefore fits in 8 KB at every ``PRIMS``.
 
 A primitive is visible when at least one tag of its tile, with unwritten rows read as
 zero, is valid and holds its sequence number. V is the number of visible primitives.
@@ -586,7 +591,7 @@ Descriptor
      - a header was dropped for its sequence number
    * - 4
      - OVERFLOW
-     - a header was dropped for seq >= ``PRIMS``
+     - a header was dropped for seq >= ``PRIMS`` (never at 2,048)
    * - 5
      - ORPHAN
      - a coverage block was dropped for want of a valid header
@@ -608,7 +613,8 @@ Visibility bitmap
 ~~~~~~~~~~~~~~~~~
 
 Bit n of the bitmap is bit (n mod 8) of byte 64 + (n div 8) and is 1 when the primitive
-with sequence number n is visible. It occupies ``PRIMS``/128 beats (4 at 512).
+with sequence number n is visible. It occupies ``PRIMS``/128 beats (4 at 512, 16 at
+2,048).
 
 Index buffer
 ~~~~~~~~~~~~
@@ -654,7 +660,7 @@ The bursts of a record are issued in this order:
 #. the incomplete descriptor, one beat,
 #. the index buffer, 24 bursts of 4 beats,
 #. the visible-ID list, bursts of 4 beats and a last burst of 1 to 4 beats,
-#. the bitmap, bursts of 4 beats (one burst at 512),
+#. the bitmap, bursts of 4 beats (one burst at 512, four at 2,048),
 #. the final descriptor, one beat.
 
 Every strobe is 1 except on the last list beat, which strobes only the bytes of the IDs
@@ -720,7 +726,9 @@ A REPLAY of address A starts once every tile that ended before the REPLAY was ac
 has all its B responses, the replay before it has ended, and the link between the
 domains runs. It returns the record of the last such tile to A, or what memory
 holds at A if there is none. A replay of a record whose COMPLETE bit is 0, whose ABORTED
-bit is 1, or whose V is above ``PRIMS`` sends only the abort beat.
+bit is 1, or whose V is above min(``PRIMS``, 1,024) sends only the abort beat. That limit
+is 512 in ``otley_vsr`` and 1,024 in ``otley_vsr_2k``, where a V of 1,025 to 2,048 is
+as much an error as one above 2,048.
 
 A normal replay sends, in this order:
 

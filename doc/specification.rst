@@ -8,7 +8,9 @@ has one instance. The block has two tile slots, so one tile records while the ti
 it is resolved, and the rasterizer stream is taken at one beat per cycle. It is
 implemented as one flat level, ``otley_vsr``, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 The plan put it at about 50,000 placed instances, and the measured size is given under
-`Sizing`_.
+`Sizing`_. A derivative for GPUs whose binner passes up to 2,048 primitives a tile,
+``otley_vsr_2k``, is built from the same RTL as a second flat level with the same ports
+(`Derivative at 2,048 primitives`_).
 
 Ports, packet formats, the memory image of a tile record and the shader stream are
 specified bit by bit in the Otley-VSR interface document. Integration needs are in the
@@ -114,6 +116,9 @@ Units
    * - ``otley_vsr``
      - both
      - top level, wiring only
+   * - ``otley_vsr_2k``
+     - both
+     - top level of the derivative at ``PRIMS`` = 2,048, wiring only
    * - ``vsr_ingress``
      - gpu
      - input register, packet decode and checks, tile state, configuration registers,
@@ -402,12 +407,13 @@ Slot hold and the shortest full-rate tile
 One write beat at 800 MHz takes 1,250 / 909 = 1.375 gpu cycles. The slot is held from
 the transfer of the tile's TILE_END until the last ID read, for at most
 
-   hold = 150 + max(R, ⌈0.34·V⌉) gpu cycles
+   hold = 150 + max(R, ⌈0.34·V⌉) gpu cycles at ``PRIMS`` = 512 and 1,024
 
-for V visible primitives in R ID rows that hold a visible primitive (R counts groups of
-four at ``PRIMS`` = 2,048). The 150 cycles are the 97 beats of the incomplete descriptor
-and the index buffer at 1.375 cycles each (133 cycles), and about 17 cycles for the end
-op to land, for the crossing, and for the tail of the previous record. The W FIFO's 16
+for V visible primitives in R ID rows that hold a visible primitive. The bound at 2,048
+is derived below (`Slot hold at 2,048`_). The 150 cycles are the 97 beats of the
+incomplete descriptor and the index buffer at 1.375 cycles each (133 cycles), and about
+17 cycles for the end op to land, for the crossing, and for the tail of the previous
+record (its bitmap and final descriptor, 5 beats at 512). The W FIFO's 16
 entries let the scan run ahead of the port by that much. The list pass is limited either
 by the single-port ID macro, at one row a cycle, or by the port, at V/4 beats of 1.375
 cycles (0.344·V). The bound states the port term as ⌈0.34·V⌉, and the 150 cycles leave
@@ -495,6 +501,111 @@ port taking 0.727 beats a gpu cycle.
      - 478
      - 499
 
+Slot hold at 2,048
+~~~~~~~~~~~~~~~~~~
+
+At ``PRIMS`` = 2,048 the list pass reads a row of eight IDs as two groups of four, one
+group a cycle, so R counts the groups of four IDs that hold a visible primitive (at most
+512). The bound is
+
+   hold = 167 + max(R, ⌈0.344·V⌉) gpu cycles at ``PRIMS`` = 2,048
+
+The bitmap takes 16 beats there, so a record is 114 + ⌈V/4⌉ beats and the tail of the
+previous record is 17 beats instead of 5. The 12 extra beats of the tail add 16.5 cycles
+to the fixed part, which gives 167. The record itself needs (114 + ⌈V/4⌉) x 1.375 =
+156.75 + 0.344·V cycles of port time, rounded up to whole beats, and at small V this,
+not the slot, sets the shortest full-rate tile. A fixed part of 150 would therefore be 7
+cycles short at V = 0. For the same reason the port term is stated at its full value,
+0.344·V (V/4 beats of 1.375 cycles), and the bound exceeds the record's port time by at
+least 9 cycles at every V.
+
+The bound was measured in a simulation of the resolve unit at 2,048 with the tile store,
+ID store, bitmap, crossing FIFOs and AXI4 manager (``make resolve-hold``, which builds
+``tb/vsr_resolve_tb.sv``). The bench plays ingress and the record pipeline by the timing
+of this specification rather than running them, so its shortest full-rate lengths may
+differ from the whole block's by about one cycle. The memory takes every beat at once and
+answers each burst two ``fabric_clk`` cycles after its last W beat. A steady case is 16
+back-to-back tiles of one kind. An "after" case is one tile of the kind followed by
+tiles with a single visible primitive, the first of which records for the length under
+test. The hold is counted from the TILE_END transfer to the release. Tiles at the bound
+must neither wait at TILE_BEGIN nor hold their slot beyond the bound. The length is then
+lowered to the shortest at which no TILE_BEGIN waits, and one cycle less must wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles (``PRIMS`` = 2,048)
+     - V
+     - R
+     - Bound
+     - Hold at the bound
+     - Shortest full-rate tile
+     - Stall one cycle shorter
+   * - steady, none visible
+     - 0
+     - 0
+     - 167
+     - 141
+     - 156
+     - 7 cycles
+   * - steady, one visible
+     - 1
+     - 1
+     - 168
+     - 144
+     - 158
+     - 13 cycles
+   * - steady, the first 64 visible
+     - 64
+     - 16
+     - 190
+     - 160
+     - 178
+     - 4 cycles
+   * - after one visible in each group of four
+     - 512
+     - 512
+     - 679
+     - 655
+     - 655
+     - 1 cycle
+   * - after every second visible
+     - 1,024
+     - 512
+     - 679
+     - 655
+     - 655
+     - 1 cycle
+   * - after the low half visible
+     - 1,024
+     - 256
+     - 520
+     - 488
+     - 488
+     - 1 cycle
+   * - after the high half visible
+     - 1,024
+     - 256
+     - 520
+     - 487
+     - 487
+     - 1 cycle
+
+No tile at the bound stalled. For up to 64 visible primitives the shortest full-rate
+tile is the record's port time within a cycle, and for the long lists it is the hold. The tightest
+case, one visible primitive, needs a fixed part of 157 cycles, so 167 leaves 10. With
+the fixed part set to the base's 150 (``+hold_fixed=150``) the simulation fails, since 16
+tiles of 150 cycles with nothing visible wait 76 cycles in all at TILE_BEGIN. Set to 156,
+it fails as well, with holds of up to 162 cycles at V = 0 and 13 cycles of waiting at
+V = 1.
+
+The reference model states the same bound with R in groups of four
+(``model/vsr_model.py``, ``hold_bound``), and the cases at 2,048 take their shortest
+tiles from it.
+
+Stream below the bound
+~~~~~~~~~~~~~~~~~~~~~~
+
 Below the bound the stream slows. Tiles of one header and 64 blocks take 67 cycles each.
 Two slots would allow one tile every (151 + 67) / 2 = 109 cycles, but each record needs
 103 write beats, 142 cycles of port time, so the stream settles at about 67 / 142 = 0.47
@@ -522,8 +633,9 @@ accepted it is running.
 
 #. Read the descriptor, and right behind it the bitmap (``PRIMS``/512 bursts of four
    beats). A record whose COMPLETE bit is 0, whose ABORTED bit is 1, or whose visible
-   count exceeds ``PRIMS`` ends with an abort beat alone and sets ``sts_error``. Its
-   bitmap beats are discarded.
+   count exceeds min(``PRIMS``, 1,024) ends with an abort beat alone and sets
+   ``sts_error``. Its bitmap beats are discarded. A tile has 1,024 samples, so no record
+   that resolve writes has more visible primitives than that.
 #. Load the bitmap into ``vsr_rank``, which forms the prefix count of every 64-bit word
    as the beats arrive, in two register stages (byte counts, then word counts).
 #. Once the descriptor has passed its check, read the visible-ID list in bursts of up
@@ -535,7 +647,7 @@ accepted it is running.
    0.727). Each record leaves as four 96-bit beats of kind 0.
 #. Read the index buffer in 24 bursts of four. Each valid tag becomes its visible index,
    the prefix count of its word plus the popcount of the bits below it in that word, in
-   two register stages. Eight samples are ranked a cycle, and the 128-bit beats are
+   two register stages (three at 2,048, `Rank lookup at 2,048`_). Eight samples are ranked a cycle, and the 128-bit beats are
    regeared into 128 beats of kind 1, two pixels each. The gearbox keeps two
    register copies of each tag's word field beside its three tag words, one for the
    low and one for the high half of the selected bitmap word with its prefix, so that
@@ -543,8 +655,9 @@ accepted it is running.
 
 A read is issued only when the R FIFO has room for all its beats, counted by 16 credits
 in the gpu domain, so the R channel is never held back by the shader. Shader beats pass
-a four-entry FIFO ahead of the output register, and a beat is formed only when an entry
-is free, so ``shd_ready`` reaches only the FIFO's read side and the output register.
+a four-entry FIFO (five entries at 2,048) ahead of the output register. A beat is formed
+only when the beats in the lookup stages and in the FIFO are fewer than its entries, so
+``shd_ready`` reaches only the FIFO's read side and the output register.
 
 A replay is aborted by a failed descriptor check, by an R beat whose response is not OKAY
 or whose ``axi_rlast`` does not match the burst length, and by a link clear (a fabric
@@ -556,11 +669,48 @@ the output register) are still sent, and the abort beat follows them. The comman
 once the abort beat is formed and every issued read has returned or been voided by the
 link clear, and only then can the next command start.
 
+Rank lookup at 2,048
+~~~~~~~~~~~~~~~~~~~~
+
+The first lookup stage selects one of the ``PRIMS``/64 bitmap words for each of its
+eight lanes, masks it below the sample's bit and counts its bytes. At 512 that is an 8:1
+select, and it was the worst path of run r13 (-34.4 ps) until each lane got its two
+select copies. At 2,048 the select is 32:1 with four times the load, so the lookup gets
+a registered select stage under a generate on ``PRIMS`` (``SELECT_STAGE``, for
+``PRIMS`` above 1,024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``PRIMS`` = 512 and 1,024
+     - ``PRIMS`` = 2,048
+   * - select
+     - none
+     - word select and mask, registered with the word's prefix count and the valid bit
+   * - byte counts
+     - word select, mask and byte counts
+     - byte counts of the registered word
+   * - sum
+     - prefix count plus the byte counts
+     - prefix count plus the byte counts
+
+The beat's kind, last and abort flags and an attribute beat's data follow the lookup in
+registers of the same depth. A beat formed in cycle t therefore reaches the FIFO one
+cycle later at 2,048 than at 512. The free-entry check counts the beats in all three
+stages, and the FIFO has a fifth entry, so that a beat is still formed every cycle while
+the shader is ready. The rank copy stays with replay in the east of the floorplan. At 512
+and 1,024 the lookup keeps the statements of release 1.4, and the base's netlist is
+unchanged (`Derivative at 2,048 primitives`_).
+
 Memory traffic
 ~~~~~~~~~~~~~~
 
 The port moves one 16-byte beat per ``fabric_clk`` cycle in each direction, 12.8 GB/s.
-The tables count beats and bursts for ``PRIMS`` = 512 and V visible primitives.
+The tables count beats and bursts for ``PRIMS`` = 512 and V visible primitives. At
+2,048 the bitmap takes 16 beats in 4 bursts, so a record is written in 114 + ⌈V/4⌉ beats
+and 30 + ⌈V/16⌉ bursts, and a replay reads 113 + ⌈V/4⌉ + 3·V beats in
+29 + ⌈V/16⌉ + V bursts.
 
 .. list-table::
    :header-rows: 1
@@ -727,9 +877,9 @@ the handshake has completed, so it can outlast the reset input.
 
    - A tile whose final descriptor has been issued counts as resolved at once. Its first
      descriptor was answered long before, because at most 19 bursts lie between resolve
-     and the memory (4 in the AW FIFO and 15 outstanding) and a record has at least 27.
-     The record therefore holds either its final descriptor or the incomplete one, and a
-     REPLAY of it returns the record or aborts.
+     and the memory (4 in the AW FIFO and 15 outstanding) and a record has at least 27
+     (30 at 2,048). The record therefore holds either its final descriptor or the
+     incomplete one, and a REPLAY of it returns the record or aborts.
    - The tile being resolved is aborted if its first write has been issued. Its slot is
      released and ``sts_error`` is set. When the link runs again its descriptor is
      written with ABORTED set and COMPLETE clear (`Resolve abort`_). This is not the
@@ -1043,6 +1193,12 @@ Memories
      - 16.72 x 42.0
      - ``vsr_sram_1rw_256x64``
      - one per slot, two 32-bit IDs a row (``PRIMS`` = 512)
+   * - primitive ID, ``otley_vsr_2k``
+     - 2
+     - ``fakeram7_256x256`` (single port)
+     - 33.25 x 84.0
+     - ``vsr_sram_1rw_256x256``
+     - one per slot, eight 32-bit IDs a row (``PRIMS`` = 2,048)
 
 The ID macro follows ``PRIMS`` (`Sizing`_). The project's behavioural models of these macros read synchronously (data in the cycle
 after the address). A read and a write of one row in the same cycle return the old data.
@@ -1060,7 +1216,8 @@ it. Release 1.3 added it as an ECO on the layout of ac304d1, where it left 9 dat
 of the tag and depth macros short of their hold check at the fast corner (at worst 4.0 ps).
 
 The macros have 1,864 inputs in all: 144 on each depth macro, 142 on each tag macro and
-74 on each ID macro (138 at ``PRIMS`` = 1,024). Every read, write and chip enable is 0
+74 on each ID macro (138 at ``PRIMS`` = 1,024). The derivative's ID macros have 266
+inputs each, which gives 2,248. Every read, write and chip enable is 0
 in a cycle with no access and during reset, so no macro enable toggles while the block is
 idle.
 
@@ -1069,17 +1226,22 @@ Sizing
 ------
 
 ``PRIMS`` is the largest number of primitives in a tile pass. Its legal values are 512,
-1,024 and 2,048, and it is set to 512 in ``otley_vsr``, the flow configuration, the
-reference model and the test cases. The binner splits longer lists. Tags stay 12 bits
-(valid bit and 11-bit sequence number) at every size.
+1,024 and 2,048. It is 512 in ``otley_vsr`` and 2,048 in ``otley_vsr_2k``, the top's
+parameter default, and the flow, the reference model and the case generator take it
+from the level. The binner splits longer lists. Tags stay 12 bits (valid bit and 11-bit
+sequence number) at every size. A tile has 1,024 samples, so at most 1,024 primitives
+are visible at any ``PRIMS``, and the visible-ID list ends within 4 KB of its start at
+offset 4 KB. Records are therefore 8 KB apart at every size. The descriptor, a bitmap of
+up to 256 bytes at offset 64, the index buffer at offset 512 and a list of up to 4,096
+bytes all fit, and a driver's record spacing does not change between the two levels.
 
 .. list-table::
    :header-rows: 1
 
    * - ``PRIMS``
-     - 512 (built)
+     - 512 (``otley_vsr``)
      - 1,024
-     - 2,048
+     - 2,048 (``otley_vsr_2k``)
    * - IDs per ID-macro row
      - 2
      - 4
@@ -1103,7 +1265,11 @@ reference model and the test cases. The binner splits longer lists. Tags stay 12
    * - record size and alignment
      - 8 KB
      - 8 KB
-     - 16 KB
+     - 8 KB
+   * - largest visible count that replay accepts
+     - 512
+     - 1,024
+     - 1,024
    * - record write beats
      - 102 + ⌈V/4⌉
      - 106 + ⌈V/4⌉
@@ -1111,7 +1277,7 @@ reference model and the test cases. The binner splits longer lists. Tags stay 12
    * - slot hold bound, gpu cycles
      - 150 + R
      - 150 + max(R, ⌈0.34·V⌉)
-     - 150 + max(R, ⌈0.34·V⌉), R in groups of four IDs
+     - 167 + max(R, ⌈0.344·V⌉), R in groups of four IDs
 
 Estimate
 ~~~~~~~~
@@ -1248,6 +1414,43 @@ The estimate missed the record pipeline's registers ahead of S4, the resolve wri
 queue, the FIFO pointers and synchronizers, and in replay the eight-beat ID buffer, the
 rank copy of the bitmap with its prefix counts and lookup stages, and the output FIFO.
 At 512 the bitmap, the rank copy and their counts shrink, which gives 15,609 flops.
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative was planned at about 118,000 synthesized cells, from the growth between
+the syntheses at 512 and 1,024 above. Its first synthesis (run r30) was made by the
+base's flow from the RTL of 13420fd, before the registered select stage and the 8 KB
+record spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - ``otley_vsr`` (run r28)
+     - ``otley_vsr_2k`` (run r30)
+   * - cells
+     - 72,695
+     - 125,944
+   * - flops
+     - 15,807
+     - 19,791
+   * - clock gates
+     - 122
+     - 152
+   * - area including macros
+     - 14,277.6 um²
+     - 24,214.3 um²
+   * - macro area
+     - 4,410 um²
+     - 8,530 um²
+
+The count is 6.7% above the plan. The flops grew in the bitmap (899 to 2,819), in
+replay's rank copy and prefix counts (3,741 to 5,608) and in the ID store's row buffer
+(85 to 277), and the other cells in the bitmap's set-port decoders, the rank lookups and
+the list pass's block search. The planned size of the derivative is corrected to about
+126,000 synthesized cells. Nothing was cut or padded. Its sign-off ceiling stays at
+236,000 cells, twice the first estimate.
 
 
 Floorplan
@@ -1789,6 +1992,208 @@ scanned. Scan ports are declared in the RTL, with ``scan_out`` tied low until st
 Full load is the testbench's sustained workload. Run r13 measured 19.0% in the idle run,
 before the root clock gates were added (`Root clock gates`_). The figures with them are
 taken from the next routed layout.
+
+
+Derivative at 2,048 primitives
+------------------------------
+
+``otley_vsr_2k`` is the same block for GPUs whose binner passes up to 2,048 primitives a
+tile. Its function, ports, modes, clocks and targets are the base's. The figures that
+``PRIMS`` changes are given in the sections above (`Slot hold at 2,048`_, `Rank lookup
+at 2,048`_, `Memory traffic`_, `Memories`_, `Sizing`_, `Size of the derivative`_), and
+the port-level values in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - level and top
+     - ``otley_vsr_2k`` (``rtl/otley_vsr_2k.sv``, ``PRIMS`` = 2,048), also the name of
+       its GDS cell, LEF macro and netlist module
+   * - design file
+     - ``designs/otley_vsr_2k.json``
+   * - sign-off configuration
+     - ``signoff/otley_vsr_2k.toml``, which includes ``signoff/otley_vsr_2k.limits.toml``
+       and ``signoff/common.toml``
+   * - flow
+     - the base's scripts with ``LEVEL=otley_vsr_2k``, built in ``build/flow_2k``
+   * - modes, clocks and port prefixes
+     - as the base (``func`` and ``shift``, ``gpu_clk`` and ``fabric_clk``, ``rast_``,
+       ``shd_``, ``sts_``, ``axi_`` and ``scan_``)
+   * - macros
+     - 6 ``fakeregfile_128x64`` and 6 ``fakeregfile_64x64`` as the base, and 2
+       ``fakeram7_256x256`` (33.25 x 84.0 um, eight IDs a row, one per slot) at 1.8 mW
+       each at full load
+   * - scan
+     - eight chains as the base, none across a domain
+
+One RTL
+~~~~~~~
+
+Both levels are built from one ``rtl/``. Each top declares its ``PRIMS`` and includes the
+same port list (``rtl/otley_vsr_ports.svh``) and the same body
+(``rtl/otley_vsr_body.svh``), so every flat instance name under ``otley_vsr_2k`` equals
+the base's (``u_resolve``, ``u_replay.u_rank``, ``u_id_store`` and so on). The
+floorplan's macro queries, the crossing lists and every script that names an instance
+serve both levels unchanged. The sign-off settings that both levels share (macros,
+crossings, allowances and the power run) are in ``signoff/common.toml``, which names no
+design file and no limit, and each level's configuration includes it beside its own
+limits.
+
+The changes that the derivative needs are the 8 KB record spacing in ingress, resolve and
+replay, replay's check of V against min(``PRIMS``, 1,024), and the registered select stage
+of the rank lookup with the fifth entry of the shader FIFO. Each either leaves the values
+at 512 as they were or sits under a generate on ``PRIMS`` whose branch at 512 keeps the
+statements of release 1.4. The base's synthesized netlist is then equal in text to
+release 1.4's (run r31, ``scripts/base_equivalence.sh``), so the base's layout and
+sign-off stand.
+
+Floorplan until the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline follows the base's rule: 3:2, sized so that its own synthesized
+cells after the scan swap and its macros fill 52% of the core. Until the derivative's
+RTL freeze the flow computes it from the current netlist. The freeze, which fixes the
+outline as a ``die_area_um2`` goal of its configuration, has not yet been declared. On
+the netlist of its first synthesis (run r30) the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - macro area
+     - 6 x 8.36 x 33.6 + 6 x 8.36 x 28.0 + 2 x 33.25 x 84.0
+     - 8,675.9 um²
+   * - cell area after the scan swap
+     - synthesized netlist, 19,783 flops as ``SDFH`` cells
+     - 17,125.6 um²
+   * - core area at 52%
+     - (17,125.6 + 8,675.9) / 0.52
+     - 49,618 um²
+   * - core height
+     - √(49,618 / 1.5) = 181.87 um, rounded up to 337 pairs of 0.27 um rows (674 rows)
+     - 181.98 um
+   * - core width
+     - 1.5 x 181.98, a whole number of 0.054 um sites (5,055)
+     - 272.97 um
+   * - utilization of the core
+     - 25,801.5 / (272.97 x 181.98)
+     - 51.9%
+   * - die, with a 1.08 um margin on each side
+     - 275.13 x 184.14 um
+     - 50,662 um²
+
+The macros and pins are placed by the base's scripts, which find every object by query.
+The 12 depth and tag macros stand in the north band in their lane groups, ending at the
+core's east edge. The two ID macros stand in the south-west, mirrored so that their pins
+face east toward the list pass, each with its 8 um pin channel. They take
+2 x (33.25 + 8) = 82.5 um of width and 84 um of height, so the band and the ID macros are
+apart in both directions: 82.5 + 148.3 = 230.8 um of the 272.97 um width, and
+33.6 + 84.0 = 117.6 um of the 181.98 um height, which leaves 64 um between them. The
+west pins take the 94 um of edge above the ID macros, in the base's order, and every
+other edge keeps the base's order too.
+
+The grid is the base's, and the bump array keeps the base's placement rule: a VSS bump
+with its whole pad in the die's north-east corner. That gives 24 bumps, 6 columns of 4,
+centred at x = 262.63 - 50i um (i = 0 to 5) and y = 171.64 - 50j um (j = 0 to 3), with
+VSS where i + j is even and VDD where it is odd.
+
+Static IR was analysed on the placed trial before the strap widths were fixed
+(``make ir-place LEVEL=otley_vsr_2k``, run r30). The macros draw the specification's
+33.60 mW, and the standard cells are taken at the density that the base's routed layout
+drew at full load (0.002135 mW per um² of cell area, run r26), 36.27 mW. These figures
+are estimates, since the cell power is scaled from the base and the SRAM views are
+typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - At full load (69.87 mW, estimate)
+     - At 1.25 times full load
+   * - VDD
+     - 7.79 mV, 1.11%
+     - 1.39%
+   * - VSS
+     - 7.68 mV, 1.10%
+     - 1.37%
+
+Both rails are under half the limit of 2.4% (3% at 1.25 times), so the strap widths stay
+as the base's.
+
+The trial placement of run r30 holds 128,508 instances, of them 14 macros, 6,081 tap
+cells and 7,675 repair buffers. At SS with ideal clocks ``gpu_clk`` misses by 26.7 ps
+(2.9% of the period), within the 5% allowed before the clock tree, and ``fabric_clk``
+has +71.1 ps. The 16 failing endpoints are entries of resolve's list-pass queue, which at
+2,048 searches 16 bitmap blocks for the lowest pending one in the cycle that loads it.
+The rank lookup was not among the failing paths of that trial, which was placed before
+the registered select stage was added. The placer's congestion estimate is no worse than
+the base's (0.20% of tiles overflowed against 0.26%), so the bitmap has no cell padding
+yet.
+
+Test
+~~~~
+
+The derivative uses the base's testbench. The bench define ``OTLEY_VSR_2K`` of its design
+file selects ``otley_vsr_2k`` as the DUT and the cases in ``tests/cases/2k``, which
+``tests/gen_cases.py`` writes from the reference model at ``PRIMS`` = 2,048 beside the
+base's. The twelve runs keep their names and checks, and at 2,048 they also cover:
+
+- ``workload``: tile lengths from the bound of `Slot hold at 2,048`_ at V = 0 plus 2
+  cycles (169) up to 1.8 times the bound, and two tiles of 1,985 to 2,048 headers, so
+  that sequence numbers reach the top of the range.
+- ``replay``: tiles of 2,048 and 1,500 headers, a record with exactly 1,024 visible
+  primitives (every second of 2,048), which replays normally, and records whose visible
+  counts are 1,025, 2,048 and 2,049, each of which ends in an abort beat.
+- ``short_tiles``: one visible primitive in each group of four IDs (512 groups). The run
+  that sends every bitmap bit through every set port is split, because a tile has 1,024
+  samples: each of the eight port rotations takes two tiles. Sixteen more tiles each have
+  their only visible primitive in a different 128-bit block of the bitmap.
+- ``errors``: sequence numbers 0 to 2,047, then a header whose 11-bit field wraps to 0,
+  which is dropped as SEQUENCE. OVERFLOW cannot occur at 2,048, because the field has no
+  value beyond ``PRIMS`` - 1.
+
+The resolve-unit simulation of `Slot hold at 2,048`_ (``make resolve-hold``) checks the
+bound with the unit's own RTL. The function checks of both levels, run by
+``signoff run CONFIG --only lock,design,bench,coverage,mutants``, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``otley_vsr``
+     - ``otley_vsr_2k``
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - RTL simulation time of the twelve runs
+     - 6.2 s
+     - 9.3 s
+   * - ``stream_rate``
+     - 1.0
+     - 1.0
+   * - ``short_tile_rate``
+     - 0.8012
+     - 0.9557
+   * - line coverage
+     - 99.41%
+     - 99.42%
+   * - branch coverage
+     - 98.51%
+     - 98.72%
+   * - mutants killed, all
+     - 29 of 30
+     - 30 of 30
+   * - mutants killed, control
+     - 16 of 20
+     - 16 of 20
+
+In CI the derivative runs beside the base. Its part runs these function checks and the
+resolve-unit simulation, and then stops at synthesis and the early checks on the
+synthesized netlist until its outline is fixed.
 
 
 Protocol models
