@@ -18,8 +18,7 @@ runs them on the synthesized and the final netlist (run r17). With the bench def
 ``OTLEY_VSR_2K`` the same runs take the derivative's cases in ``tests/cases/2k``, and all
 twelve pass on its RTL. The two Murphi models are described in the specification
 (Protocol models). Every finding up to E1 is closed by its test or run. D2 is open until
-the derivative's placed timing with the registered select stage is recorded, and D5
-until CI's time is measured at the release.
+the derivative's placed timing with the registered select stage is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +495,8 @@ until CI's time is measured at the release.
      - medium
      - The two levels run side by side in CI (``scripts/ci.sh``), and the derivative's
        part ends at synthesis and its early checks until its outline is fixed.
-     - CI's time from a fresh clone, to be recorded at the release. It is not yet
-       measured with both levels. The base alone last took 20 minutes 41 seconds from a
-       fresh clone (run r14).
+     - CI's time from a fresh clone: ``.ci/run`` on a clone of ac9df1b with an empty
+       HOME passed its nine steps in 17 minutes 21 seconds, the base's chain and the
+       derivative's side by side (the derivative's function step 650 s, its synthesis
+       195 s), while a flow run of 7 threads shared the machine. It is measured again at
+       the release.
