@@ -462,6 +462,14 @@ module vsr_resolve
     packed_tags <= half_tags >> (32 * half_group);
   end
 
+  // At 2,048 the slice select decodes 16 blocks behind the phase and the
+  // list search, which left no time for the 16:1 slice multiplexer and the
+  // queue behind it (run r34). There the select is a register, loaded with the
+  // decode of the next phase, bitmap count and pending blocks, so the list
+  // pass keeps its cycles. The branch at 512 keeps the statements of the last
+  // signed-off release, so that the base synthesizes to the same netlist.
+  localparam bit SLICE_STAGE = PRIMS > 1024;
+
   // list pass over blocks of 128 bitmap bits, in groups of up to four IDs
   logic [BLOCKS-1:0]        block_visible;
   logic [BLOCKS-1:0]        block_pending;
@@ -514,12 +522,14 @@ module vsr_resolve
   end
 
   // one slice multiplexer serves the list blocks and the bitmap beats
-  always_comb begin
-    for (int block = 0; block < BLOCKS; block++) begin
-      if (phase == PHASE_BITMAP) begin
-        slice_select[block] = bitmap_count == BLOCK_BITS'(block);
-      end else begin
-        slice_select[block] = block_lowest[block];
+  if (!SLICE_STAGE) begin : g_slice_direct
+    always_comb begin
+      for (int block = 0; block < BLOCKS; block++) begin
+        if (phase == PHASE_BITMAP) begin
+          slice_select[block] = bitmap_count == BLOCK_BITS'(block);
+        end else begin
+          slice_select[block] = block_lowest[block];
+        end
       end
     end
   end
@@ -1042,6 +1052,59 @@ module vsr_resolve
     scan_row <= scan_row_next;
     drain_count <= drain_count_next;
     bitmap_count <= bitmap_count_next;
+  end
+
+  // registered slice select at 2,048, from the next state above
+  if (SLICE_STAGE) begin : g_slice_stage
+    logic [BLOCKS-1:0] pending_next;
+    logic [BLOCKS-1:0] select_next;
+    logic [BLOCKS-1:0] select_now;
+
+    // block_pending as its gated register will take it
+    always_comb begin
+      pending_next = block_pending;
+      if (gpu_reset) begin
+        pending_next = '0;
+      end else if (phase == PHASE_LIST_INIT) begin
+        pending_next = block_visible;
+      end else if (list_load) begin
+        pending_next = block_pending & ~block_lowest;
+      end
+    end
+
+    always_comb begin
+      logic seen;
+      seen = 1'b0;
+      for (int block = 0; block < BLOCKS; block++) begin
+        if (phase_next == PHASE_BITMAP) begin
+          select_next[block] = bitmap_count_next == BLOCK_BITS'(block);
+        end else begin
+          select_next[block] = pending_next[block] && !seen;
+        end
+        seen = seen | pending_next[block];
+      end
+    end
+
+    always_ff @(posedge gpu_clk) begin
+      slice_select <= select_next;
+    end
+
+    // the registered select equals the decode of the present phase, count and blocks
+    always_comb begin
+      for (int block = 0; block < BLOCKS; block++) begin
+        if (phase == PHASE_BITMAP) begin
+          select_now[block] = bitmap_count == BLOCK_BITS'(block);
+        end else begin
+          select_now[block] = block_lowest[block];
+        end
+      end
+    end
+
+    always_ff @(posedge gpu_clk) begin
+      if (!gpu_reset) begin
+        assert (slice_select == select_now);
+      end
+    end
   end
 
   // Root gate term, registered from the next state of the registers it covers.
