@@ -1241,6 +1241,84 @@ of the tree drive only these 19, so 30 clock-tree cells reach no clock pin. They
 0.12 mW at full load, which the power figures above include.
 
 
+Derivative otley_vsr_2k
+-----------------------
+
+``otley_vsr_2k`` is the same block at 2,048 primitives a tile pass, for GPUs whose binner
+passes up to 2,048 primitives. It is delivered as a hard block of its own, with the ports,
+clocks, resets, modes, constraints, port budgets and scan ports of ``otley_vsr``, and
+everything above holds for it except what this section states. Its GDS cell, LEF macro
+and netlist module are named ``otley_vsr_2k``, and its hand-off files are those of
+`Hand-off views`_ with that name in place of ``otley_vsr``, gathered by ``make handoff
+LEVEL=otley_vsr_2k`` in ``build/handoff/otley_vsr_2k``. The derivative is not signed off
+and its hand-off set has not been written yet.
+
+Tile records are 8 KB apart at both sizes, so the driver's record spacing does not change
+between the two blocks. The derivative's bitmap in a record is 256 bytes.
+
+Outline
+~~~~~~~
+
+Until the derivative's RTL freeze its outline follows its own netlist, 3:2 with the
+synthesized cells after the scan swap and the macros at 52% of the core. At commit
+4ce8aa6 that is a core of 672 rows of 5,040 sites, 272.16 x 181.44 um, in a die of
+274.32 x 183.60 um (50,365 um²). The outline is fixed at the freeze and then given in
+the runs index and as a goal of the derivative's sign-off configuration.
+
+Pins
+~~~~
+
+The pins keep the base's edges and order: ``rast_``, ``gpu_clk`` and ``gpu_rst_n`` on
+the west edge above the ID macros, ``shd_``, ``sts_`` and ``scan_`` on the east edge
+below the macro band, and the AXI4 channels on the south edge east of the ID macros in
+the order AW, W, B (with ``fabric_clk`` and ``fabric_rst_n``), AR and R. The ID macros
+are 84 um tall, so the west pins take the edge above 87 um. The pin table with
+positions comes from the derivative's hand-off abstract.
+
+Bumps
+~~~~~
+
+The bump offset follows the base's rule: a VSS bump with its whole 25 um pad in the
+block's north-east corner, its centre 12.5 um in from the north and east edges. On the
+outline above the array has five columns at x = 61.82 + 50i um and four rows at
+y = 21.10 + 50j um from the block's south-west corner, 20 bumps in all, with VDD where
+i + j is even and VSS where it is odd. Static IR drop on the placed trial of run r30,
+with the macros at the specification's power and the standard cells at the base's
+full-load density, was 1.11% on VDD and 1.10% on VSS at 69.87 mW, an estimate, against
+the 2.4% that sign-off holds at full load.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Role
+     - Instances
+   * - ``fakeregfile_128x64``
+     - 6
+     - 8.36 x 33.6
+     - depth store, both slots
+     - ``u_tile_store.g_depth[0..5].u_sram.u_macro``
+   * - ``fakeregfile_64x64``
+     - 6
+     - 8.36 x 28.0
+     - tag store, three for each slot
+     - ``u_tile_store.g_slot[0..1].g_tag[0..2].u_sram.u_macro``
+   * - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - primitive ID store, one for each slot, eight IDs a row, 1.8 mW each at full load
+     - ``u_id_store.g_slot[0..1].g_256x256.u_sram.u_macro``
+
+The depth and tag macros stand in one row along the north edge in the base's lane
+groups, ending at the east edge, and the ID macros side by side in the south-west
+corner, mirrored so that their pins face east.
+
+
 Open items
 ----------
 
