@@ -330,7 +330,10 @@ hold-view:
 	  --signoff $(SIGNOFF_OUT)/timing || status=1; \
 	exit $$status
 
+# the maps of each level, committed beside the power and IR report
+IR_MAP_OUT_otley_vsr = doc/figures
+IR_MAP_OUT_otley_vsr_2k = doc/figures/2k
 ir-map:
-	@mkdir -p $(OWN_BUILD)/ir_map
+	@mkdir -p $(OWN_BUILD)/ir_map $(IR_MAP_OUT_$(LEVEL))
 	$(PYTHON) scripts/ir_map.py --net VDD $(IR_FOLDER)/VDD.voltage.csv --net VSS $(IR_FOLDER)/VSS.voltage.csv \
-	  --bumps $(IR_BUMPS) --out doc/figures
+	  --bumps $(IR_BUMPS) --out $(IR_MAP_OUT_$(LEVEL))
