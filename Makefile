@@ -44,6 +44,7 @@ PICTURE_DB ?= $(FLOW_BUILD)/$(PICTURE_STAGE).odb
 PICTURE_FILE_otley_vsr = doc/figures/$(PICTURE_STAGE).jpg
 PICTURE_FILE_otley_vsr_2k = doc/figures/2k/$(PICTURE_STAGE).jpg
 picture: $(PICTURE_DB)
+	@mkdir -p $(dir $(PICTURE_FILE_$(LEVEL)))
 	xvfb-run -a env BUILD_DIR=$(FLOW_BUILD) PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE_FILE_$(LEVEL)) \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
