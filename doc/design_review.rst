@@ -17,8 +17,7 @@ Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected
 runs them on the synthesized and the final netlist (run r17). With the bench define
 ``OTLEY_VSR_2K`` the same runs take the derivative's cases in ``tests/cases/2k``, and all
 twelve pass on its RTL. The two Murphi models are described in the specification
-(Protocol models). Every finding up to E1 is closed by its test or run. D2 is open until
-the derivative's placed timing with the registered select stage is recorded.
+(Protocol models). Every finding is closed by its test or run.
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +449,12 @@ the derivative's placed timing with the registered select stage is recorded.
        lookup at 2,048). The shader FIFO gets a fifth entry, and its free-entry check
        counts the beats in all three lookup stages. The rank copy stays with replay in the
        east. The base's netlist is unchanged (run r31).
-     - The derivative's placed timing at SS within 5% of the period. Run r30, placed
-       before the stage was added, misses by 26.7 ps (2.9%) on resolve's list-pass queue,
-       with no rank lookup path among the failing ones. Placed and routed timing with the
-       stage is not yet recorded. The replay runs of the derivative's bench
-       (``replay``, ``backpressure``, ``interlock`` and the three reset runs) pass with
-       the stage.
+     - The derivative's placed timing at SS within 5% of the period (run r34): with the
+       stage, and with resolve's slice select registered as well, gpu_clk is met at
+       placement (+7.3 ps) and the rank lookup's registered select has 41.1 ps to spare.
+       Without the slice select register the placement missed by 84.9 ps, all of it in
+       resolve's list pass. The replay runs of the derivative's bench (``replay``,
+       ``backpressure``, ``interlock`` and the three reset runs) pass with the stage.
    * - D3
      - A driver that spaces records 8 KB apart, as at 512 and 1,024, puts tiles at
        0x40_0000 and 0x40_2000 in one 16 KB record of the derivative, and a REPLAY of the

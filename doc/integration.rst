@@ -1256,8 +1256,8 @@ and its hand-off set has not been written yet.
 Tile records are 8 KB apart at both sizes, so the driver's record spacing does not change
 between the two blocks. The derivative's bitmap in a record is 256 bytes.
 
-Outline
-~~~~~~~
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Until the derivative's RTL freeze its outline follows its own netlist, 3:2 with the
 synthesized cells after the scan swap and the macros at 52% of the core. At commit
@@ -1265,8 +1265,8 @@ synthesized cells after the scan swap and the macros at 52% of the core. At comm
 274.32 x 183.60 um (50,365 um²). The outline is fixed at the freeze and then given in
 the runs index and as a goal of the derivative's sign-off configuration.
 
-Pins
-~~~~
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
 
 The pins keep the base's edges and order: ``rast_``, ``gpu_clk`` and ``gpu_rst_n`` on
 the west edge above the ID macros, ``shd_``, ``sts_`` and ``scan_`` on the east edge
@@ -1275,8 +1275,8 @@ the order AW, W, B (with ``fabric_clk`` and ``fabric_rst_n``), AR and R. The ID 
 are 84 um tall, so the west pins take the edge above 87 um. The pin table with
 positions comes from the derivative's hand-off abstract.
 
-Bumps
-~~~~~
+Bumps of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The bump offset follows the base's rule: a VSS bump with its whole 25 um pad in the
 block's north-east corner, its centre 12.5 um in from the north and east edges. On the
@@ -1287,8 +1287,8 @@ with the macros at the specification's power and the standard cells at the base'
 full-load density, was 1.11% on VDD and 1.10% on VSS at 69.87 mW, an estimate, against
 the 2.4% that sign-off holds at full load.
 
-Macros
-~~~~~~
+Macros of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

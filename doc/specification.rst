@@ -383,7 +383,12 @@ and the tile heads the ended-tile queue (two entries). It runs these steps:
    hold a visible primitive are read, at most one a cycle. A row holds two IDs at
    ``PRIMS`` = 512 and four at 1,024. At 2,048 a row of eight IDs is taken as two groups
    of four, one group a cycle. The visible IDs are packed four to a beat in rising
-   sequence order.
+   sequence order. One slice multiplexer takes the 128 bits of the searched block, or of
+   the bitmap beat in the next step, from the bitmap. At 2,048 its one-hot select is a
+   register, loaded in the cycle before with the decode of the next phase, bitmap count
+   and pending blocks, so that the 16:1 multiplexer and the write queue behind it have
+   the cycle to themselves. The list pass and the bitmap beats take the same cycles at
+   every size.
 #. Bitmap beats, then the final descriptor with COMPLETE set.
 #. The tile is resolved when every B response of its bursts has arrived, and the resolved
    count then advances. A response other than OKAY sets ``sts_error`` and changes nothing
@@ -2056,7 +2061,8 @@ The derivative's outline follows the base's rule: 3:2, sized so that its own syn
 cells after the scan swap and its macros fill 52% of the core. Until the derivative's
 RTL freeze the flow computes it from the current netlist. The freeze, which fixes the
 outline as a ``die_area_um2`` goal of its configuration, has not yet been declared. On
-the netlist of its first synthesis (run r30) the outline is:
+the netlist of commit 4ce8aa6 (run r34), the one laid out in its first full pass, the
+outline is:
 
 .. list-table::
    :header-rows: 1
@@ -2068,38 +2074,41 @@ the netlist of its first synthesis (run r30) the outline is:
      - 6 x 8.36 x 33.6 + 6 x 8.36 x 28.0 + 2 x 33.25 x 84.0
      - 8,675.9 um²
    * - cell area after the scan swap
-     - synthesized netlist, 19,783 flops as ``SDFH`` cells
-     - 17,125.6 um²
+     - synthesized netlist, 20,604 flops as ``SDFH`` cells
+     - 17,027.2 um²
    * - core area at 52%
-     - (17,125.6 + 8,675.9) / 0.52
-     - 49,618 um²
+     - (17,027.2 + 8,675.9) / 0.52
+     - 49,429 um²
    * - core height
-     - √(49,618 / 1.5) = 181.87 um, rounded up to 337 pairs of 0.27 um rows (674 rows)
-     - 181.98 um
+     - √(49,429 / 1.5) = 181.53 um, to the nearest 0.27 um row (672 rows)
+     - 181.44 um
    * - core width
-     - 1.5 x 181.98, a whole number of 0.054 um sites (5,055)
-     - 272.97 um
+     - 1.5 x 181.44, a whole number of 0.054 um sites (5,040)
+     - 272.16 um
    * - utilization of the core
-     - 25,801.5 / (272.97 x 181.98)
-     - 51.9%
+     - 25,703.1 / (272.16 x 181.44)
+     - 52.1%
    * - die, with a 1.08 um margin on each side
-     - 275.13 x 184.14 um
-     - 50,662 um²
+     - 274.32 x 183.60 um
+     - 50,365 um²
+
+The first synthesis (run r30, 19,783 flops) gave a core of 272.97 x 181.98 um by the same
+rule.
 
 The macros and pins are placed by the base's scripts, which find every object by query.
 The 12 depth and tag macros stand in the north band in their lane groups, ending at the
 core's east edge. The two ID macros stand in the south-west, mirrored so that their pins
 face east toward the list pass, each with its 8 um pin channel. They take
 2 x (33.25 + 8) = 82.5 um of width and 84 um of height, so the band and the ID macros are
-apart in both directions: 82.5 + 148.3 = 230.8 um of the 272.97 um width, and
-33.6 + 84.0 = 117.6 um of the 181.98 um height, which leaves 64 um between them. The
-west pins take the 94 um of edge above the ID macros, in the base's order, and every
+apart in both directions: 82.5 + 148.3 = 230.8 um of the 272.16 um width, and
+33.6 + 84.0 = 117.6 um of the 181.44 um height, which leaves 64 um between them. The
+west pins take the 95 um of edge above the ID macros, in the base's order, and every
 other edge keeps the base's order too.
 
 The grid is the base's, and the bump array keeps the base's placement rule: a VSS bump
-with its whole pad in the die's north-east corner. That gives 24 bumps, 6 columns of 4,
-centred at x = 262.63 - 50i um (i = 0 to 5) and y = 171.64 - 50j um (j = 0 to 3), with
-VSS where i + j is even and VDD where it is odd.
+with its whole pad in the die's north-east corner. On this outline that gives 20 bumps,
+5 columns of 4, centred at x = 261.82 - 50i um (i = 0 to 4) and y = 171.10 - 50j um
+(j = 0 to 3), with VSS where i + j is even and VDD where it is odd.
 
 Static IR was analysed on the placed trial before the strap widths were fixed
 (``make ir-place LEVEL=otley_vsr_2k``, run r30). The macros draw the specification's
@@ -2124,15 +2133,17 @@ typical-only.
 Both rails are under half the limit of 2.4% (3% at 1.25 times), so the strap widths stay
 as the base's.
 
-The trial placement of run r30 holds 128,508 instances, of them 14 macros, 6,081 tap
-cells and 7,675 repair buffers. At SS with ideal clocks ``gpu_clk`` misses by 26.7 ps
-(2.9% of the period), within the 5% allowed before the clock tree, and ``fabric_clk``
-has +71.1 ps. The 16 failing endpoints are entries of resolve's list-pass queue, which at
-2,048 searches 16 bitmap blocks for the lowest pending one in the cycle that loads it.
-The rank lookup was not among the failing paths of that trial, which was placed before
-the registered select stage was added. The placer's congestion estimate is no worse than
-the base's (0.20% of tiles overflowed against 0.26%), so the bitmap has no cell padding
-yet.
+The IR figures above were taken on the trial placement of run r30, whose die was 0.8 um
+wider and 0.5 um taller and had 24 bumps.
+
+The placement of run r34 (commit 4ce8aa6) holds 124,508 instances, of them 14 macros,
+6,067 tap cells and 7,657 repair buffers. At SS with ideal clocks ``gpu_clk`` has
++7.3 ps and ``fabric_clk`` +90.2 ps. An earlier placement of the derivative's RTL missed
+by 84.9 ps, all of it in resolve's list pass, where the slice select decoded 16 blocks
+behind the phase and the list search ahead of the 16:1 slice multiplexer; that select is
+now a register (`Resolve`_, run r34). The placer's congestion estimate is no worse than
+the base's (0.16% of tiles overflowed, against 0.26% at 512), so the bitmap has no cell
+padding.
 
 Test
 ~~~~
