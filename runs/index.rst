@@ -263,6 +263,28 @@ first global route. Area is the placed design area including the 14 macros.
      - 0.20% of tiles
      - n/a
      - 25,844
+   * - :doc:`r34-derivative-first-pass` (``otley_vsr_2k``)
+     - 4ce8aa6
+     - placement with the registered slice select, then the clock tree, repair and global
+       route of the first full pass (not finished)
+     - 124,508 at placement
+     - +7.3 / 0 at placement
+     - +90.2 / 0 at placement
+     - not analysed at placement
+     - 0.16% of tiles
+     - n/a
+     - 25,714
+   * - :doc:`r35-base-on-the-branch`
+     - 8c58210 (base netlist of 1768536, equal in text)
+     - clean clone of 1768536: ``make signoff-otley_vsr``, r28's layout rebuilt byte for
+       byte, SIGNOFF PASS
+     - 76,193 standard cells
+     - +10.0 / 0 (sign-off)
+     - met (sign-off)
+     - +1.5 ps at FF, 1,250 hold buffers
+     - 0
+     - 0
+     - 16,249
 
 Other records:
 
