@@ -79,3 +79,85 @@ to release 1.4's (``scripts/base_equivalence.sh``, 72,695 instances).
 At 4ce8aa6 the worst placed path is ``shd_ready`` to ``u_replay.replay_busy`` (+7.3 ps),
 then ``u_bitmap.bm_bits[299]`` into the new select register (+25.9 ps) and the rank
 lookup's registered select (+41.1 ps).
+
+First full pass
+---------------
+
+``make final LEVEL=otley_vsr_2k`` on a fresh clone of 4ce8aa6 at the derivative's 7
+threads, with the base's flow run r35 at 8 threads beside it. The pass reached detailed
+routing in this session and did not finish, so its routed timing, DRC, sign-off and own
+checks are not recorded here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``otley_vsr_2k`` (7 threads)
+     - ``otley_vsr`` (r35, 8 threads)
+   * - synthesis, floorplan to grid
+     - 3.5 min
+     - 2 min
+   * - placement
+     - 21 min
+     - 7 min
+   * - clock tree and scan stitch
+     - 41 min
+     - 19 min
+   * - repair
+     - 68 min
+     - 16 min
+   * - global route with repair
+     - 23 min
+     - 9 min
+
+Slack at SS (setup) and at SS and FF (hold), by stage::
+
+    repair_before: gpu_clk, setup slow WNS -147.3 ps TNS -4216.1 ps (192), hold slow WNS -112.2 ps TNS -38422.5 ps (1024), hold fast WNS -96.6 ps TNS -49223.6 ps (1601)
+    repair: gpu_clk, setup slow WNS 5.1 ps TNS 0.0 ps (0), hold slow WNS -7.1 ps TNS -63.7 ps (17), hold fast WNS -6.9 ps TNS -56.1 ps (15)
+    route_global: gpu_clk, setup slow WNS -39.6 ps TNS -1233.2 ps (128), hold slow WNS -22.7 ps TNS -204.9 ps (31), hold fast WNS -21.9 ps TNS -274.9 ps (43)
+    route_repaired: gpu_clk, setup slow WNS -1.0 ps TNS -1.0 ps (1), hold slow WNS 9.6 ps TNS 0.0 ps (0), hold fast WNS 5.5 ps TNS 0.0 ps (0)
+    route_repaired: fabric_clk, setup slow WNS 47.0 ps TNS 0.0 ps (0), hold slow WNS 30.3 ps TNS 0.0 ps (0), hold fast WNS 9.1 ps TNS 0.0 ps (0)
+
+Global routing ended with no overflow, at 49.6% of M2, 45.6% of M3 and 37.9% of M4 (the
+base: 48.2%, 38.8% and 33.6%), 1.41 m of wire on 126,618 nets. Detailed routing started
+with timing nearly met: one gpu_clk endpoint 1.0 ps short, hold met at both corners.
+
+The scan stitch made eight chains, none across a domain: six in gpu_clk of 2,967 to
+2,981 flops and two in fabric_clk of 1,376 and 1,378. The scan enable is buffered in five
+levels of 1,171 buffers with leaves of 32 pins.
+
+The base's flow settings, judged on these reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - carried over
+     - on the derivative's reports
+   * - placement density 0.60
+     - yes
+     - the placer's top 0.5% congestion 0.999 and no global-route overflow, so no cell
+       padding around the bitmap
+   * - scan-enable leaves of 32 pins
+     - yes
+     - five levels of 1,171 buffers; its slew after routing is not yet read
+   * - tree of 20-sink leaves, gate moves
+     - yes
+     - the registers of the rank lookup's prefix gates were up to 152 ps late on the
+       mean before the gate moves and up to 45 ps after; the repair stage's chains
+       brought seven unit gates within 8 ps
+   * - hold margins (none in the repair stage, 9 ps at global route, 6 ps in the
+       recovery stage)
+     - yes
+     - hold at global route +9.6 ps at SS and +5.5 ps at FF; whether the hold ECO stage
+       has work is known only after detailed routing
+   * - recovery margin 10 ps, hold ECO stage
+     - yes, not yet run
+     - after detailed routing
+
+The repair stage took four times the base's time. It took 238 port-register steps in
+three rounds and put delay chains of 9 to 17 buffers on seven unit clock gates, and it
+estimates the parasitics of the whole design after each step. A stack sample of the
+running stage found it in that estimate. The cost grows with the design and with the
+number of steps. Sizing each chain from one estimate, instead of one buffer at a time, is
+the next change to try; it was not made in this pass.
