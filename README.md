@@ -49,9 +49,10 @@ primitives: bench, coverage and mutants at the bars, the resolve-unit slot-hold 
 and review rows D1 to D5 (runs r30, r34). Its first synthesis counted 125,944 cells
 against the plan's 118,000 (r30). With the registered slice select that its placement
 called for, its placement meets timing at SS (+7.3 ps, r34). Its first full pass
-reached the repair stage after the clock tree in this session and was not finished; its
-routed layout, sign-off, own checks and hand-off set are open, and its RTL freeze and
-outline goal are not yet declared.
+reached detailed routing with setup 1.0 ps short on one endpoint and hold met at global
+route, and was not finished; its routed layout, sign-off, own checks and hand-off set are
+open, and its RTL freeze and outline goal are not yet declared. `signoff/pending` lists
+the derivative's first layout and own checks, and the base's global-route hold view.
 
 ### Base `otley_vsr`
 
