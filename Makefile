@@ -45,7 +45,7 @@ PICTURE_FILE_otley_vsr = doc/figures/$(PICTURE_STAGE).jpg
 PICTURE_FILE_otley_vsr_2k = doc/figures/2k/$(PICTURE_STAGE).jpg
 picture: $(PICTURE_DB)
 	@mkdir -p $(dir $(PICTURE_FILE_$(LEVEL)))
-	xvfb-run -a env BUILD_DIR=$(FLOW_BUILD) PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE_FILE_$(LEVEL)) \
+	xvfb-run -a env BUILD_DIR=$(FLOW_BUILD) PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE_FILE_$(LEVEL)) $(if $(PICTURE_UNITS),PICTURE_UNITS=1) \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 # Each level's layout to GDS, its whole sign-off run (recorded in

@@ -80,6 +80,16 @@ At 4ce8aa6 the worst placed path is ``shd_ready`` to ``u_replay.replay_busy`` (+
 then ``u_bitmap.bm_bits[299]`` into the new select register (+25.9 ps) and the rank
 lookup's registered select (+41.1 ps).
 
+The placed block (``make picture LEVEL=otley_vsr_2k PICTURE_STAGE=place
+PICTURE_UNITS=1``), with the units in the GUI's highlight colours: the bitmap (green)
+west of centre between ingress (red) and the record pipeline (magenta) under the band,
+resolve (cyan) beside the ID macros, replay with its rank copy (yellow) in the centre and
+east, the plane setup (blue) at the band's west end, and the crossing FIFOs (dark green)
+and the AXI4 manager (purple) along the south edge. The bumps are named by rail over
+their pads.
+
+.. image:: ../doc/figures/2k/place.jpg
+
 First full pass
 ---------------
 
