@@ -359,3 +359,30 @@ full load. On r17 it reads 1.74% on VDD and 1.40% on VSS at 61.33 mW, beside sig
 1.75% and 1.41% (run r18). With the kit's SRAM views it read 3.11% and 2.67%, near
 sign-off's figure with those views, so their clock-pin energy reaches the solver beside
 the macro power that the script sets.
+
+
+Derivative otley_vsr_2k
+-----------------------
+
+The derivative has no routed layout yet, so its power, its idle and replay-only shares
+and its routed IR drop are not measured. Its grid and bump rule are the base's, and the
+only IR figure is the estimate on its placed trial before the strap widths were fixed
+(``make ir-place LEVEL=otley_vsr_2k``, run r30): the macros at the specification's
+33.60 mW (2.5 mW for each of the 12 1R1W macros, 1.8 mW for each ``fakeram7_256x256``)
+and the standard cells at the density that the base's routed layout drew at full load,
+0.002135 mW per um² of cell area (36.27 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - At full load (69.87 mW, estimate)
+     - At 1.25 times full load
+   * - VDD
+     - 7.79 mV, 1.11%
+     - 1.39%
+   * - VSS
+     - 7.68 mV, 1.10%
+     - 1.37%
+
+The trial's die had 24 bumps; the outline of run r34 has 20 under the same rule.
