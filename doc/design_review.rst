@@ -497,5 +497,6 @@ twelve pass on its RTL. The two Murphi models are described in the specification
      - CI's time from a fresh clone: ``.ci/run`` on a clone of ac9df1b with an empty
        HOME passed its nine steps in 17 minutes 21 seconds, the base's chain and the
        derivative's side by side (the derivative's function step 650 s, its synthesis
-       195 s), while a flow run of 7 threads shared the machine. It is measured again at
-       the release.
+       195 s), while a flow run of 7 threads shared the machine; on a clone of ba09279,
+       with the derivative's detailed routing beside it, 19 minutes 33 seconds. It is
+       measured again at the release.

@@ -204,7 +204,7 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, both levels side by side: generated cases up to date; for each level lock, design, bench, coverage and mutants under `signoff`; for the base the flow through placement with its constraint, macro, supply and floorplan checks and `signoff run --early` on the placed database; for the derivative the resolve-unit slot-hold bench, synthesis and `signoff run --early` on its netlist (17 min 21 s from a fresh clone of ac9df1b) |
+| `make ci` | the test command, both levels side by side: generated cases up to date; for each level lock, design, bench, coverage and mutants under `signoff`; for the base the flow through placement with its constraint, macro, supply and floorplan checks and `signoff run --early` on the placed database; for the derivative the resolve-unit slot-hold bench, synthesis and `signoff run --early` on its netlist (19 min 33 s from a fresh clone of ba09279 with an empty HOME, beside a 7-thread flow run) |
 | `make bench` | lock, design and bench only |
 | `LEVEL=otley_vsr_2k` | with any target below, the derivative instead of the base (its flow in `build/flow_2k`) |
 | `make macro-views` | the SRAM timing views that sign-off reads, without their power groups, in `build/views/macros` |
