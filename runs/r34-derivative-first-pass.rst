@@ -95,8 +95,15 @@ First full pass
 
 ``make final LEVEL=otley_vsr_2k`` on a fresh clone of 4ce8aa6 at the derivative's 7
 threads, with the base's flow run r35 at 8 threads beside it. The pass reached detailed
-routing in this session and did not finish, so its routed timing, DRC, sign-off and own
-checks are not recorded here.
+routing, where the kernel ended the router for want of memory twelve minutes in::
+
+    Out of memory: Killed process 1247 (openroad.bin) total-vm:16457352kB, anon-rss:15869684kB
+
+The router held 15.9 GB. A CI run had started beside it, and its derivative mutant step
+runs two Yosys processes of about 13.8 GB each (seen in this session), so the two did not
+fit in the machine's 48 GB. Detailed routing was started again alone; its routed timing,
+DRC, sign-off and own checks are not recorded here. CI and a flow run of the derivative
+must not share the machine.
 
 .. list-table::
    :header-rows: 1
