@@ -187,7 +187,11 @@ step of its port-register and clock-gate moves), its whole sign-off run and own 
 and read-back, its RTL freeze and the `die_area_um2` goal, its floorplan check in CI, and
 a clean-checkout release of both levels from one commit. Four control mutants survive at
 both levels (`u_id_store.partial` twice, `u_record.busy`, `u_axi_manager.manager_busy`);
-none changes a port, and all four are above the bars.
+none changes a port, and all four are above the bars. Memory is a limit of running the
+levels side by side: the derivative's detailed router held 15.9 GB when the kernel ended
+it beside a CI run whose derivative mutant step held two Yosys processes of about 13.8 GB
+each (r34), and `make signoff` of both levels has not yet been run to see whether its
+peaks meet.
 
 Each level is one flat block, so flat timing across a hierarchy does not arise. The
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
