@@ -23,8 +23,8 @@ The flow took 93 minutes to GDS, and the sign-off run 25 minutes::
 
     SIGNOFF PASS otley_vsr: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-``lock`` has nothing to compare in a clone outside the project's own folder, and in the
-project's checkout it passes (CI). The figures that ``--record`` wrote to
+``lock`` found no locked files to compare beside the clone; in the project's own
+checkout ``signoff lock`` passes. The figures that ``--record`` wrote to
 ``runs/signoff.csv`` are r28's: setup +10.0 ps and hold +1.5 ps at FF, 58.75 mW at full
 load, 11,624.0 um² of standard cells, 76,193 placed standard cells.
 

@@ -39,7 +39,8 @@ and signed it off (run r35):
 
     SIGNOFF PASS otley_vsr: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-(`lock` has nothing to compare in a clone outside the project's folder; CI passes it.)
+(`lock` found no locked files to compare beside that clone; in the project's own
+checkout `signoff lock` passes.)
 That layout has not yet been released from a clean checkout of one commit together with
 the derivative. `make signoff` exits non-zero while an own check fails: on the base that
 is the global-route hold view, listed below.
