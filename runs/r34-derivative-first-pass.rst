@@ -101,9 +101,10 @@ routing, where the kernel ended the router for want of memory twelve minutes in:
 
 The router held 15.9 GB. A CI run had started beside it, and its derivative mutant step
 runs two Yosys processes of about 13.8 GB each (seen in this session), so the two did not
-fit in the machine's 48 GB. Detailed routing was started again alone; its routed timing,
-DRC, sign-off and own checks are not recorded here. CI and a flow run of the derivative
-must not share the machine.
+fit in the machine's 48 GB. A second attempt was ended the same way 15 minutes in, at
+17.2 GB, when sign-off runs of both levels started beside it. A third was started alone.
+Its routed timing, DRC, sign-off and own checks are not recorded here. CI, sign-off runs
+and the derivative's detailed routing must not share the machine.
 
 .. list-table::
    :header-rows: 1
