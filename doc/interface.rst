@@ -253,13 +253,13 @@ cycle. The AXI4 subordinate follows the AMBA AXI protocol specification.
 
 ``rast_ready`` is 0 while the gpu domain is in reset and while ingress cannot take
 another beat. That happens while a TILE_BEGIN waits for a free tile slot, a REPLAY waits
-for room in the four-entry command queue, a tile end waits for room in resolve's
-ended-tile queue or at the end window (specification, Ordering where requests meet), or a
-TILE_BEGIN that closes an open tile takes a second cycle. The block holds at most one
-packet that cannot go on, and ``rast_ready`` is 0 in the cycle after that packet's
-transfer, so the next packet waits at the port. A coverage block that has been taken is
-never held behind a waiting packet, and its masked write follows its transfer by exactly
-six cycles.
+for room in the four-entry command queue, a tile end (a TILE_END that closes the open
+tile, or a TILE_BEGIN that closes one) waits for room in resolve's ended-tile queue or at
+the end window (specification, Ordering where requests meet), or a TILE_BEGIN that closes
+an open tile takes a second cycle. The block holds at most one packet that cannot go on,
+and ``rast_ready`` is 0 in the cycle after that packet's transfer, so the next packet
+waits at the port. A coverage block that has been taken is never held behind a waiting
+packet, and its masked write follows its transfer by exactly six cycles.
 
 
 Rasterizer packets
@@ -436,7 +436,8 @@ flag. It also keeps the attribute base and a 4-bit end count.
 - REPLAY enters the command queue with its record address, the current attribute base and
   the end count as its epoch. A later SET_ATTR does not change it.
 - SET_ATTR sets the attribute base for later REPLAY commands.
-- CLEAR_ERROR clears ``sts_error``. An error raised in the same cycle wins.
+- A CLEAR_ERROR transferred in cycle t clears ``sts_error`` in cycle t+2. An error raised
+  in the same cycle wins.
 
 A packet that breaks a rule is dropped. A drop sets ``sts_error`` and, when a tile is
 open, one status bit of that tile. It has no other effect unless the table says so.
@@ -490,16 +491,22 @@ Status outputs
 by a B response other than OKAY, by a replay that ends with an abort beat, and by a
 resolve aborted by ``fabric_rst_n``. A ``fabric_rst_n`` that aborts neither a resolve nor
 a replay does not set it. It stays set until CLEAR_ERROR or a gpu reset. The error of a
-packet transferred in cycle t shows in cycle t+2.
+packet transferred in cycle t shows in cycle t+2. A TILE_BEGIN that closes an open tile
+sets it two cycles after the close, which waits while the tile end is held. A B
+response's error shows within 1 ``fabric_clk`` and 7 ``gpu_clk`` cycles of its transfer.
+An aborted replay sets ``sts_error`` before its abort beat is offered, and a resolve
+aborted by ``fabric_rst_n`` sets it one cycle after ``sts_idle`` falls.
 
 The attribute base is 0 after a gpu reset, so SET_ATTR must be sent again before the
 next REPLAY.
 
 ``sts_idle`` is 1 when no tile is open, no ended tile is waiting, resolving or waiting
 for B responses, the command queue is empty, replay has no read outstanding and no beat to
-send, the record pipeline is empty, no beat is held in ingress and neither domain is in
-reset or in the reset handshake. It is registered, so it follows these conditions one
-cycle late.
+send, the record pipeline is empty, the ingress input register is empty, neither domain
+is in reset and the gpu side has completed the reset handshake (the fabric domain leaves
+reset up to 4 ``fabric_clk`` cycles later). It is registered, so it follows these
+conditions one cycle late. ``sts_idle`` rises within 1 ``fabric_clk`` and 8 ``gpu_clk``
+cycles of the last transfer at any port once its conditions hold.
 
 
 Idle and wake
@@ -695,7 +702,7 @@ AXI4 manager
    * - alignment
      - 16-byte aligned, and a burst never crosses a 64-byte boundary, so never a 4 KB one
    * - outstanding writes
-     - at most 15 bursts
+     - at most 16 bursts
    * - outstanding reads
      - at most 16 beats and at most 8 bursts
    * - address issue
@@ -710,8 +717,9 @@ burst.
 Reads are issued for one REPLAY at a time in this order: the descriptor (one beat), the
 bitmap (bursts of 4), the visible-ID list and the attribute records (each attribute read
 after the list beat that holds its ID has arrived), and the index buffer (24 bursts of
-4). The bitmap read is issued before the descriptor has returned. The list is read only
-after the descriptor has passed its check.
+4). The bitmap read is issued before the descriptor has returned, except its last burst
+at 2,048, which waits for the descriptor's credit and is issued even when the descriptor
+fails. The list is read only after the descriptor has passed its check.
 
 A B response other than OKAY (SLVERR, DECERR or EXOKAY) sets ``sts_error``. The
 descriptor is not rewritten, and the tile counts as resolved once all its B responses
@@ -722,13 +730,13 @@ burst's last, aborts the replay.
 Shader stream
 -------------
 
-A REPLAY of address A starts once every tile that ended before the REPLAY was accepted
-has all its B responses, the replay before it has ended, and the link between the
-domains runs. It returns the record of the last such tile to A, or what memory
-holds at A if there is none. A replay of a record whose COMPLETE bit is 0, whose ABORTED
-bit is 1, or whose V is above min(``PRIMS``, 1,024) sends only the abort beat. That limit
-is 512 in ``otley_vsr`` and 1,024 in ``otley_vsr_2k``, where a V of 1,025 to 2,048 is
-as much an error as one above 2,048.
+A REPLAY of address A starts once every tile that ended before the REPLAY was accepted has
+all its B responses, the replay before it has formed its last beat, and the link between
+the domains runs. It returns the record of the last such tile to A, or what memory holds
+at A if there is none. A replay of a record whose COMPLETE bit is 0, whose ABORTED bit is
+1, or whose V is above min(``PRIMS``, 1,024) sends only the abort beat. That limit is 512
+in ``otley_vsr`` and 1,024 in ``otley_vsr_2k``, where a V of 1,025 to 2,048 is as much an
+error as one above 2,048.
 
 A normal replay sends, in this order:
 
@@ -800,12 +808,14 @@ Abort
 
 An aborted replay ends with one beat of kind 1 with ``shd_last`` 1, ``shd_abort`` 1 and
 ``shd_data`` 0, and sets ``sts_error``. A replay aborts when its descriptor fails the
-check above, when an R response is not OKAY or ``axi_rlast`` is misplaced, and when
-``fabric_rst_n`` asserts before the last beat of its index buffer has arrived. A replay
-past that point finishes normally. After a descriptor failure the abort beat is the only
-beat. After a later failure it follows the attribute or index beats of the same replay
-that were already formed, and their number depends on timing and is not defined. Every
-beat before the abort beat is correct.
+check above, when an R response is not OKAY or ``axi_rlast`` is misplaced, and on a
+fabric reset. A fabric reset acts on the work present when the gpu side sees the link
+stop, within 20 ``gpu_clk`` cycles of the fall of ``fabric_rst_n``, as ``sts_idle``
+falls. A replay aborts unless it has taken the last beat of its index buffer from the R
+crossing FIFO, which the link clear empties. After a descriptor failure the abort beat is
+the only beat. After a later failure it follows the attribute or index beats of the same
+replay that were already formed, and their number depends on timing and is not defined.
+Every beat before the abort beat is correct.
 
 
 Reset behaviour at the ports
@@ -813,8 +823,9 @@ Reset behaviour at the ports
 
 A reset masks its domain's valid and ready outputs from the second edge of the domain's
 clock after the input falls (the third if the fall meets the first edge), and
-``sts_idle`` falls one edge later. After a ``fabric_rst_n`` alone, ``sts_idle`` falls
-within 20 ``gpu_clk`` cycles. The bound covers the fabric reset synchronizer (4
+``sts_idle`` falls one edge later. A fabric reset acts on the work present when the gpu
+side sees the link stop, within 20 ``gpu_clk`` cycles of the fall of ``fabric_rst_n``,
+as ``sts_idle`` falls. The bound covers the fabric reset synchronizer (4
 ``fabric_clk`` edges), up to 7 more ``fabric_clk`` cycles when the reset arrives
 just after the fabric side has changed its handshake level, which it must hold
 that long, and 3 ``gpu_clk`` edges of synchronizer and status register. A
@@ -834,7 +845,8 @@ The minimum reset length is given in the specification (Resets, Minimum reset le
      - unaffected
    * - ``shd_valid``
      - 0, and a replay cut by the reset gets no last beat
-     - a replay that has not received its index buffer ends with the abort beat
+     - a replay that has not taken the last beat of its index buffer ends with the abort
+       beat
    * - ``sts_idle``
      - 0
      - 0
@@ -861,4 +873,6 @@ After a ``fabric_rst_n`` alone, a resolve that had issued its first write but no
 final descriptor writes a descriptor with ABORTED set once the link runs again. A resolve
 that had issued no write starts again, with no error. A tile whose final descriptor had
 been issued counts as resolved, and its record holds either the final descriptor or the
-incomplete one. Queued REPLAYs and ended tiles go on normally.
+incomplete one. A replay aborts unless it has taken the last beat of its index buffer
+from the R crossing FIFO, which the link clear empties. Queued REPLAYs and ended tiles go
+on normally.

@@ -193,12 +193,14 @@ TILE_BEGIN that closes an open tile costs one bubble.
 
 A TILE_BEGIN takes slot 0 when it is free and slot 1 otherwise. A slot that resolve
 releases in cycle r can be taken by a waiting TILE_BEGIN in cycle r+1. Every tile end (a
-TILE_END, or the close done by a TILE_BEGIN) is pushed to resolve with its slot, record
-address, header count, status bits 2 to 6 and end number. The header count is the number
-of accepted headers, which equals the next expected sequence number.
+TILE_END that closes the open tile, or a TILE_BEGIN that closes one) is pushed to resolve
+with its slot, record address, header count, status bits 2 to 6 and end number. The
+header count is the number of accepted headers, which equals the next expected sequence
+number.
 
-An error of a packet transferred in cycle t shows on ``sts_error`` in cycle t+2. An error
-reported by resolve or replay shows in the next cycle.
+An error of a packet transferred in cycle t shows on ``sts_error`` in cycle t+2, and that
+of a TILE_BEGIN that closes an open tile two cycles after the close, which waits while the
+tile end is held. An error reported by resolve or replay shows in the next cycle.
 
 
 Record pipeline
@@ -633,8 +635,8 @@ command carries the record address, the attribute base captured when the command
 accepted, and its epoch, which is the number of tile ends before it in the stream. A
 command leaves the queue when the resolved count has reached its epoch (every tile that
 ended before it has all its B responses), no other command is running and the link is
-running, and it then issues its first read. From then until its last shader beat is
-accepted it is running.
+running, and it then issues its first read. From then until its last beat is formed it
+is running.
 
 #. Read the descriptor, and right behind it the bitmap (``PRIMS``/512 bursts of four
    beats). A record whose COMPLETE bit is 0, whose ABORTED bit is 1, or whose visible
@@ -666,13 +668,15 @@ only when the beats in the lookup stages and in the FIFO are fewer than its entr
 
 A replay is aborted by a failed descriptor check, by an R beat whose response is not OKAY
 or whose ``axi_rlast`` does not match the burst length, and by a link clear (a fabric
-reset) before the last beat of its index buffer has arrived. A link clear after that beat
-does not abort it, since everything the replay still needs is on chip. On an abort no
-further read is issued, every remaining R beat of the replay's issued reads is taken and
-dropped, and ``sts_error`` is set. Beats already formed (at most four, plus the one in
-the output register) are still sent, and the abort beat follows them. The command ends
-once the abort beat is formed and every issued read has returned or been voided by the
-link clear, and only then can the next command start.
+reset). A fabric reset acts on the work present when the gpu side sees the link stop,
+within 20 ``gpu_clk`` cycles of the fall of ``fabric_rst_n``, as ``sts_idle`` falls. A
+replay aborts unless it has taken the last beat of its index buffer from the R crossing
+FIFO, which the link clear empties. On an abort no further read is issued, every
+remaining R beat of the replay's issued reads is taken and dropped, and ``sts_error`` is
+set. Beats already formed (at most four, plus the one in the output register) are still
+sent, and the abort beat follows them. The command ends once the abort beat is formed and
+every issued read has returned or been voided by the link clear, and only then can the
+next command start.
 
 Rank lookup at 2,048
 ~~~~~~~~~~~~~~~~~~~~
@@ -771,10 +775,10 @@ At V = 256 a record is 166 write beats (2,656 bytes, 228 gpu cycles of port time
 replay is 933 read beats (14,928 bytes, 1,283 gpu cycles) against 1,152 shader beats.
 Replay is therefore bound by the read channel at about 0.90 shader beats per cycle, but
 only while the read latency is hidden. The 16 credits allow 16 beats per round trip, and
-the round trip is the memory's read latency L plus about 7 ``fabric_clk`` cycles of
-crossing and credit return. The R channel stays busy while L is at most about 9 cycles.
-At L = 100 cycles a replay reads about 16 / 107 = 0.15 beats per cycle, and the V = 256
-replay takes about 7.8 us.
+the round trip is the memory's read latency L, counted from the AR handshake to the R
+handshake, plus about 12 ``fabric_clk`` cycles of crossing and credit return. The R
+channel stays busy while L is at most about 5 cycles. At L = 100 cycles a replay reads
+about 16 / 112 = 0.14 beats per cycle, and the V = 256 replay takes about 8.2 us.
 
 
 Ordering where requests meet
@@ -842,12 +846,12 @@ End window
 
 The end number of a tile, the epoch of a REPLAY and the resolved count are four bits wide
 and compared modulo 16 (a count has reached an epoch when their difference modulo 16 is
-below 8). To keep every compared difference within -7 to 7, ingress holds a tile end
-(TILE_END, or a TILE_BEGIN that closes an open tile) while seven ended tiles are not yet
-resolved, or while seven tiles have ended since the oldest REPLAY that is still queued or
-running was accepted. The compares are then exact. Without the hold, a REPLAY queued
-behind a replay whose shader is stalled, followed by eight tiles to other addresses and
-one to its own address, would have its record overwritten before it is read.
+below 8). To keep every compared difference within -7 to 7, ingress holds a tile end (a
+TILE_END that closes the open tile, or a TILE_BEGIN that closes one) while seven ended
+tiles are not yet resolved, or while seven tiles have ended since the oldest REPLAY that
+is still queued or running was accepted. The compares are then exact. Without the hold, a
+REPLAY queued behind a replay whose shader is stalled, followed by eight tiles to other
+addresses and one to its own address, would have its record overwritten before it is read.
 
 
 Resets
@@ -877,12 +881,14 @@ the handshake has completed, so it can outlast the reset input.
    The manager is cleared and every transaction in flight is void. The memory
    interconnect is reset with it, so writes in flight may or may not have taken effect,
    in issue order, and none of them is answered. The gpu domain is not reset, and
-   recording goes on. Once the gpu side sees the link stop, it clears its halves of the
-   crossings, returns the read credits to 16 and clears the write fence, and then:
+   recording goes on. A fabric reset acts on the work present when the gpu side sees the
+   link stop, within 20 ``gpu_clk`` cycles of the fall of ``fabric_rst_n``, as
+   ``sts_idle`` falls. The gpu side then clears its halves of the crossings, returns the
+   read credits to 16 and clears the write fence, and then:
 
    - A tile whose final descriptor has been issued counts as resolved at once. Its first
-     descriptor was answered long before, because at most 19 bursts lie between resolve
-     and the memory (4 in the AW FIFO and 15 outstanding) and a record has at least 27
+     descriptor was answered long before, because at most 20 bursts lie between resolve
+     and the memory (4 in the AW FIFO and 16 outstanding) and a record has at least 27
      (30 at 2,048). The record therefore holds either its final descriptor or the
      incomplete one, and a REPLAY of it returns the record or aborts.
    - The tile being resolved is aborted if its first write has been issued. Its slot is
@@ -892,9 +898,9 @@ the handshake has completed, so it can outlast the reset input.
      response the tile counts as resolved.
    - The tile being resolved starts again from the beginning when the link runs again,
      with no error, if none of its writes had been issued.
-   - A running replay that has not yet received the last beat of its index buffer is
-     aborted with an abort beat and ``sts_error``. A replay past that point finishes
-     normally.
+   - A replay aborts unless it has taken the last beat of its index buffer from the R
+     crossing FIFO, which the link clear empties. The abort sends an abort beat and sets
+     ``sts_error``.
    - Queued REPLAYs and ended tiles that had not started wait, and run when the link runs
      again.
 
@@ -902,7 +908,9 @@ the handshake has completed, so it can outlast the reset input.
 
 Both together
    The block returns to its power-up state. The handshake still runs, and neither domain
-   leaves reset before it completes.
+   leaves reset before it completes. When both domains are in reset at once, in either
+   order, a record whose resolve had started may keep its older contents, as one cut
+   before its first write.
 
 While a domain is in reset none of its ports accepts or offers a transfer. ``rast_ready``
 and ``shd_valid`` are 0 while the gpu domain is in reset, and every ``axi_*valid`` and
@@ -2266,7 +2274,8 @@ CLEAR to RISE was not settled: the model with that guard removed found nothing w
 120 s. The model is stricter than the RTL after a link clear. It
 aborts every ended tile with a write issued, where the RTL counts a tile whose final
 descriptor was issued as resolved, and it aborts a running replay at any point, where the
-RTL lets one that has received its index buffer finish.
+RTL lets one finish that has taken the last beat of its index buffer from the R crossing
+FIFO.
 
 With the rules weakened, the model fails as follows, which settled four decisions:
 
