@@ -56,6 +56,8 @@ module vsr_reset_ctrl (
   logic          gpu_waited;
   logic          ack_dropped;
   logic          ack_dropped_next;
+  logic          stale_offer;
+  logic          stale_offer_next;
   gpu_state_t    gpu_state;
   gpu_state_t    gpu_next;
   logic          gpu_reset_next;
@@ -149,7 +151,7 @@ module vsr_reset_ctrl (
         end
       end
       G_RISE: begin
-        if (ack_seen) begin
+        if (ack_seen && (!stale_offer || gpu_waited)) begin
           gpu_next = G_UP;
         end
       end
@@ -169,8 +171,13 @@ module vsr_reset_ctrl (
     end
   end
 
+  // An offer already seen when RISE is entered may be the one that the fabric
+  // takes back after its round trip. It is taken only once req has been up for
+  // a round trip and the offer still stands.
+  assign stale_offer_next = gpu_next == G_RISE && ack_seen && (gpu_state != G_RISE || stale_offer);
+
   // gpu_reset stays asserted until a handshake started after the request has completed
-  assign gpu_reset_next = gpu_request | (gpu_reset & !(gpu_state == G_RISE && ack_seen));
+  assign gpu_reset_next = gpu_request | (gpu_reset & !(gpu_state == G_RISE && gpu_next == G_UP));
   assign link_req_next = gpu_next == G_UP || gpu_next == G_RISE;
   assign link_run_next = gpu_next == G_UP || gpu_next == G_HOLD;
 
@@ -180,6 +187,7 @@ module vsr_reset_ctrl (
     link_req <= link_req_next;
     link_run <= link_run_next;
     ack_dropped <= ack_dropped_next;
+    stale_offer <= stale_offer_next;
   end
 
   // Copies for the root gate alone. gpu_reset and link_run fan out across the
@@ -201,9 +209,9 @@ module vsr_reset_ctrl (
     end
   end
 
-  // cycles since req fell
+  // cycles since req last changed
   always_ff @(posedge gpu_clk) begin
-    if (gpu_restart || link_req) begin
+    if (gpu_restart || link_req_next != link_req) begin
       gpu_wait <= '0;
     end else if (!gpu_waited) begin
       gpu_wait <= gpu_wait + 4'd1;

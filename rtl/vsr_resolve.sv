@@ -94,7 +94,9 @@ module vsr_resolve
     PHASE_FINAL,
     PHASE_CLOSE,
     PHASE_ABORT_WAIT,
-    PHASE_ABORT_DESC
+    PHASE_ABORT_DESC,
+    PHASE_ABORT_CLOSE,
+    PHASE_ABORT_RESP
   } phase_t;
 
   phase_t phase;
@@ -347,10 +349,12 @@ module vsr_resolve
       response_count <= '0;
       resolved_count <= '0;
     end else if (!link_run) begin
-      // bursts still unanswered are void, and their tiles end now
+      // Bursts still unanswered are void, and their tiles end now. An aborted
+      // tile is the exception, because its first write was voided before: it
+      // goes back to write its ABORTED descriptor again.
       closed_count <= '0;
       response_count <= '0;
-      resolved_count <= resolved_count + 4'(closed_count);
+      resolved_count <= resolved_count + 4'(closed_count) - 4'(phase == PHASE_ABORT_RESP);
     end else begin
       closed_count <= closed_count_next;
       response_count <= (resolve_now ? 8'd0 : response_count) + 8'(b_pop);
@@ -1037,7 +1041,18 @@ module vsr_resolve
         end
         PHASE_ABORT_DESC: begin
           if (desc_write) begin
-            phase_next = PHASE_CLOSE;
+            phase_next = PHASE_ABORT_CLOSE;
+          end
+        end
+        PHASE_ABORT_CLOSE: begin
+          if (closing_push) begin
+            phase_next = PHASE_ABORT_RESP;
+          end
+        end
+        // the aborted tile is the only closed one, and stays until its B response
+        PHASE_ABORT_RESP: begin
+          if (resolve_now) begin
+            phase_next = PHASE_IDLE;
           end
         end
         default: begin

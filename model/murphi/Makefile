@@ -2,7 +2,7 @@
 # make model from the project root; runs outside CI
 
 BUILD ?= ../../build/murphi
-THREADS ?= 2
+THREADS ?= 4
 CFLAGS = -O2 -mcx16
 LDLIBS = -lpthread
 MODELS = record_pipeline command_protocol
@@ -11,7 +11,7 @@ MODELS = record_pipeline command_protocol
 all: $(MODELS)
 
 $(MODELS): %: $(BUILD)/%
-	timeout 600 $(BUILD)/$* > $(BUILD)/$*.log 2>&1; status=$$?; tail -n 8 $(BUILD)/$*.log; exit $$status
+	timeout 1200 $(BUILD)/$* > $(BUILD)/$*.log 2>&1; status=$$?; tail -n 8 $(BUILD)/$*.log; exit $$status
 
 $(BUILD)/%: %.m
 	mkdir -p $(BUILD)

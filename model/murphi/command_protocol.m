@@ -127,6 +127,8 @@ var
   link_ack: boolean;
   req_seen: boolean;
   ack_seen: boolean;
+  stale_offer: boolean;
+  offer_old: boolean;
 
   -- gpu units
   slot: array [slot_t] of slot_entry_t;
@@ -428,13 +430,28 @@ begin
     & !(fabric_state = F_STOP & req_seen & !fabric_rst);
 end;
 
+-- RISE takes an offer that it saw on entry only once its req has crossed
+-- and the fabric's answer to it has crossed back, which the RTL waits 15
+-- cycles for
+function gpu_takes_offer(): boolean;
+begin
+  return gpu_state = G_RISE & ack_seen & (!stale_offer | (req_seen & ack_seen = link_ack));
+end;
+
 function gpu_reacted(): boolean;
 begin
   return ack_seen = link_ack
     & !(gpu_state = G_UP & !ack_seen)
     & !(gpu_state = G_HOLD & ack_dropped)
-    & !(gpu_state = G_RISE & ack_seen)
+    & !gpu_takes_offer()
     & !(gpu_state = G_ABORT & ack_seen);
+end;
+
+-- the gpu side may leave CLEAR for RISE
+function gpu_may_rise(): boolean;
+begin
+  return !gpu_restart() & gpu_state = G_CLEAR & !gpu_rst & !gpu_rst_at_fabric & ack_dropped
+    & fabric_reacted();
 end;
 
 function link_idle(): boolean;
@@ -452,12 +469,20 @@ begin
   return fabric_state = F_HOLD & gpu_reacted() & req_seen = link_req;
 end;
 
--- an offer held for a round trip without req would have been taken by a gpu
--- side in ABORT; in any other state the gpu side may still take it late, and
--- a gpu side sent to HOLD after the offer waits for ack 0 first
+-- The offer grows old in the 15 cycles that the fabric side waits: the gpu
+-- side has seen it and made the moves that follow at once, and any change of
+-- req has crossed. A gpu side whose reset ends late in those cycles may still
+-- enter RISE after it.
+function fabric_offer_ages(): boolean;
+begin
+  return fabric_state = F_RISE & !offer_old & link_ack & ack_seen & req_seen = link_req
+    & gpu_reacted() & !(gpu_restart() & (gpu_state != G_HOLD | ack_dropped));
+end;
+
+-- an offer left unanswered while it grew old is taken back
 function fabric_offer_unanswered(): boolean;
 begin
-  return fabric_state = F_RISE & !req_seen & fabric_hold & gpu_state != G_ABORT;
+  return fabric_state = F_RISE & !req_seen & fabric_hold & offer_old;
 end;
 
 -- an ack of 0 taken in HOLD or CLEAR a round trip after req fell is fresh,
@@ -482,8 +507,9 @@ begin
       | (gpu_state = G_UP & ack_seen & gpu_hold & fabric_reacted())
       | (gpu_state = G_HOLD & (ack_dropped | gpu_sees_drop()))
       | (gpu_state = G_CLEAR & gpu_sees_drop())
-      | (gpu_state = G_CLEAR & !gpu_rst & !gpu_rst_at_fabric & ack_dropped & fabric_reacted())
-      | (gpu_state = G_RISE & ack_seen)
+      | gpu_may_rise()
+      | gpu_takes_offer()
+      | (gpu_state = G_RISE & stale_offer & !ack_seen)
       | (gpu_state = G_ABORT & !ack_seen & gpu_rst)
       | (gpu_state = G_ABORT & ack_seen)))
     | (fabric_restart() & fabric_state != F_HOLD)
@@ -495,6 +521,7 @@ begin
       | fabric_gpu_stopped()
       | (fabric_state = F_CLEAR & !fabric_rst & !fabric_rst_at_gpu & gpu_reacted())
       | (fabric_state = F_RISE & req_seen)
+      | fabric_offer_ages()
       | fabric_offer_unanswered()));
 end;
 
@@ -519,6 +546,8 @@ ruleset g: gpu_state_t; f: fabric_state_t; seen_req: boolean; seen_ack: boolean 
     link_ack := f = F_UP | f = F_DRAIN | f = F_RISE;
     req_seen := seen_req;
     ack_seen := seen_ack;
+    stale_offer := false;
+    offer_old := false;
     reset_gpu_units();
     for a: addr_t do
       latest[a].expect := E_NONE;
@@ -721,16 +750,24 @@ begin
 end;
 
 rule "gpu: halves clear, request the link"
-  !gpu_restart() & gpu_state = G_CLEAR & !gpu_rst & !gpu_rst_at_fabric & ack_dropped & fabric_reacted()
+  gpu_may_rise()
 ==>
 begin
   ack_dropped := false;
+  stale_offer := ack_seen;
   link_req := true;
   set_gpu_state(G_RISE);
 end;
 
+rule "gpu: stale offer taken back"
+  !gpu_restart() & gpu_state = G_RISE & stale_offer & !ack_seen
+==>
+begin
+  stale_offer := false;
+end;
+
 rule "gpu: link up"
-  !gpu_restart() & gpu_state = G_RISE & ack_seen
+  !gpu_restart() & gpu_takes_offer()
 ==>
 begin
   if !gpu_rst then
@@ -763,6 +800,7 @@ rule "fabric: both resets, hold"
 ==>
 begin
   link_ack := false;
+  offer_old := false;
   set_fabric_state(F_HOLD);
 end;
 
@@ -811,13 +849,22 @@ rule "fabric: halves clear, offer the link"
 ==>
 begin
   link_ack := true;
+  offer_old := false;
   set_fabric_state(F_RISE);
+end;
+
+rule "fabric: offer grows old"
+  !fabric_restart() & fabric_offer_ages()
+==>
+begin
+  offer_old := true;
 end;
 
 rule "fabric: own reset before the gpu answered"
   !fabric_restart() & fabric_offer_unanswered()
 ==>
 begin
+  assert gpu_state != G_UP "an offer that the gpu side has taken is taken back";
   link_ack := false;
   set_fabric_state(F_HOLD);
 end;
@@ -829,6 +876,7 @@ begin
   if !fabric_rst then
     fabric_hold := false;
   end;
+  offer_old := false;
   set_fabric_state(F_UP);
 end;
 
@@ -1101,7 +1149,7 @@ cover "a gpu reset leaves writes to drain"
   fabric_state = F_DRAIN & aw_fifo.count > 0;
 
 cover "an unanswered offer is taken back"
-  fabric_state = F_HOLD & !link_ack & gpu_state != G_UP & link_req;
+  fabric_state = F_HOLD & offer_old;
 
 cover "both resets cross"
   gpu_state = G_HOLD & fabric_state = F_HOLD;
