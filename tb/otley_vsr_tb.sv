@@ -7,7 +7,7 @@ module otley_vsr_tb;
   localparam int FABRIC_PERIOD_PS = 1250;
 
   localparam int STIM_SIZE = 65536;
-  localparam int IMAGE_SIZE = 16384;
+  localparam int IMAGE_SIZE = 32768;
   localparam int PRELOAD_SIZE = 4096;
   localparam int WATCHDOG_NS = 400000;
   localparam int STEP_LIMIT = 200000;
@@ -42,11 +42,14 @@ module otley_vsr_tb;
   localparam logic [7:0] OP_RETURN_LIMIT = 8'h12;
   localparam logic [7:0] OP_WAKE = 8'h13;
   localparam logic [7:0] OP_AW_STREAK = 8'h14;
+  localparam logic [7:0] OP_RESET_SHAPE = 8'h15;
+  localparam logic [7:0] OP_QUIET = 8'h16;
 
   localparam logic [3:0] TRIGGER_NOW = 4'd0;
   localparam logic [3:0] TRIGGER_AW = 4'd1;
   localparam logic [3:0] TRIGGER_AR = 4'd2;
   localparam logic [3:0] TRIGGER_RAST = 4'd3;
+  localparam logic [3:0] TRIGGER_BACK = 4'd4;
 
   // a second reset timed from the end of the first, or from the link coming back
   localparam int FOLLOW_IDLE = 0;
@@ -110,7 +113,7 @@ module otley_vsr_tb;
   logic [79:0]  read_error;
   logic [79:0]  aw_block;
   logic [95:0]  slow_read;
-  logic [95:0]  slow_write;
+  logic [96:0]  slow_write;
   logic [7:0]   stall_percent;
   logic [7:0]   episode;
 
@@ -325,31 +328,36 @@ module otley_vsr_tb;
   int          reset_extra;
   logic [79:0] reset_range;
 
-  task automatic pulse(input logic gpu, input logic fabric, input int skew_cycles, input int extra);
-    real length_ns;
+  // lengths and fabric_rst_n delay of the next reset in ps, 0 for the minimum length
+  int          shape_gpu_ps;
+  int          shape_fabric_ps;
+  int          shape_offset_ps;
+
+  task automatic pulse_shaped(input logic gpu, input logic fabric, input int gpu_length_ps, input int fabric_length_ps,
+                              input int offset_ps);
     real gpu_start;
     real fabric_start;
-    length_ns = real'((RESET_CYCLES + extra) * FABRIC_PERIOD_PS) / 1000.0;
-    gpu_start = 0.0;
-    fabric_start = 0.0;
-    if (skew_cycles > 0)
-      fabric_start = real'(skew_cycles * gpu_period_ps) / 1000.0;
-    else
-      gpu_start = real'(-skew_cycles * gpu_period_ps) / 1000.0;
+    gpu_start = offset_ps < 0 ? real'(-offset_ps) / 1000.0 : 0.0;
+    fabric_start = offset_ps > 0 ? real'(offset_ps) / 1000.0 : 0.0;
     fork
       if (gpu) begin
         #(gpu_start);
         gpu_rst_n = 1'b0;
-        #(length_ns);
+        #(real'(gpu_length_ps) / 1000.0);
         gpu_rst_n = 1'b1;
       end
       if (fabric) begin
         #(fabric_start);
         fabric_rst_n = 1'b0;
-        #(length_ns);
+        #(real'(fabric_length_ps) / 1000.0);
         fabric_rst_n = 1'b1;
       end
     join
+  endtask
+
+  task automatic pulse(input logic gpu, input logic fabric, input int skew_cycles, input int extra);
+    automatic int length_ps = (RESET_CYCLES + extra) * FABRIC_PERIOD_PS;
+    pulse_shaped(gpu, fabric, length_ps, length_ps, skew_cycles * gpu_period_ps);
   endtask
 
   initial begin
@@ -366,11 +374,16 @@ module otley_vsr_tb;
 
   int trigger_count;
 
+  // the fabric side is back when axi_bready rises again after a reset
+  logic back_low;
+
   always @(posedge fabric_strobe) begin
     if (reset_armed && !reset_fired && trigger_count < 0 && fabric_rst_n) begin
       if ((reset_trigger == TRIGGER_AW && axi_awvalid && axi_awaddr >= reset_range[39:0] && axi_awaddr < reset_range[79:40])
-          || (reset_trigger == TRIGGER_AR && axi_arvalid && axi_araddr >= reset_range[39:0] && axi_araddr < reset_range[79:40]))
+          || (reset_trigger == TRIGGER_AR && axi_arvalid && axi_araddr >= reset_range[39:0] && axi_araddr < reset_range[79:40])
+          || (reset_trigger == TRIGGER_BACK && axi_bready && back_low))
         trigger_count = reset_delay;
+      back_low = !axi_bready;
     end
   end
 
@@ -422,8 +435,17 @@ module otley_vsr_tb;
     if (reset_mid_cycle)
       #(real'((reset_trigger == TRIGGER_NOW || reset_gpu_count ? gpu_period_ps : fabric_period_ps) / 2) / 1000.0);
     reset_asserted_at = $realtime;
-    pulse(reset_which[0], reset_which[1], reset_skew, reset_extra);
+    if (shape_gpu_ps > 0)
+      pulse_shaped(reset_which[0], reset_which[1], shape_gpu_ps, shape_fabric_ps, shape_offset_ps);
+    else
+      pulse(reset_which[0], reset_which[1], reset_skew, reset_extra);
+    shape_gpu_ps = 0;
     reset_released_at = $realtime;
+    if (quiet_cycles > 0) begin
+      quiet_left = quiet_cycles;
+      quiet_risen = 1'b0;
+      quiet_cycles = 0;
+    end
     release_watch = 1'b1;
     reset_armed = 1'b0;
     reset_fired = 1'b0;
@@ -522,6 +544,36 @@ module otley_vsr_tb;
     end
   end
 
+  // idle block after a reset: once back, sts_idle stays and no port moves
+  int   quiet_cycles;
+  int   quiet_left;
+  logic quiet_risen;
+
+  always @(posedge gpu_strobe) begin
+    if (quiet_left > 0) begin
+      quiet_left--;
+      if (quiet_risen && !sts_idle) begin
+        fail($sformatf("sts_idle fell again %0d gpu cycles after the reset rose, episode %0d",
+                       gpu_cycles_since(reset_released_at), episode));
+        quiet_left = 0;
+      end else if ((rast_ready && rast_valid) || shd_valid) begin
+        fail($sformatf("rasterizer or shader transfer at the idle block after the reset, episode %0d", episode));
+        quiet_left = 0;
+      end else if (quiet_left == 0 && !quiet_risen && !sts_idle) begin
+        fail($sformatf("sts_idle not back %0d gpu cycles after the reset rose, episode %0d",
+                       gpu_cycles_since(reset_released_at), episode));
+      end
+      quiet_risen = quiet_risen || (sts_idle && gpu_rst_n && fabric_rst_n);
+    end
+  end
+
+  always @(posedge fabric_strobe) begin
+    if (quiet_left > 0 && fabric_rst_n && (axi_awvalid || axi_wvalid || axi_arvalid)) begin
+      fail($sformatf("AXI4 request from the idle block after the reset, episode %0d", episode));
+      quiet_left = 0;
+    end
+  end
+
   // return of the ports after a reset: rast_ready after a gpu reset, the first AXI4
   // request after a fabric reset, and sts_idle after either
   realtime     reset_asserted_at;
@@ -605,6 +657,7 @@ module otley_vsr_tb;
     reset_extra = int'(data[47:40]);
     reset_range = data[127:48];
     reset_done = 1'b0;
+    back_low = 1'b0;
     reset_armed = 1'b1;
     trigger_count = reset_trigger == TRIGGER_NOW ? reset_delay : -1;
   endtask
@@ -744,13 +797,20 @@ module otley_vsr_tb;
         OP_SLOW_READ:
           slow_read = data[95:0];
         OP_SLOW_WRITE:
-          slow_write = data[95:0];
+          slow_write = data[96:0];
         OP_RETURN_LIMIT:
           return_limit = int'(data[15:0]);
         OP_WAKE:
           wake_kind = data[1:0];
         OP_AW_STREAK:
           aw_streak = int'(data[7:0]);
+        OP_RESET_SHAPE: begin
+          shape_gpu_ps = int'(data[23:0]);
+          shape_fabric_ps = int'(data[47:24]);
+          shape_offset_ps = int'($signed(data[71:48]));
+        end
+        OP_QUIET:
+          quiet_cycles = int'(data[15:0]);
         OP_FABRIC_CLOCK:
           fabric_period_ps = data[15:0] == 16'd0 ? FABRIC_PERIOD_PS : int'(data[15:0]);
         OP_EPISODE: begin
@@ -869,6 +929,13 @@ module otley_vsr_tb;
     wake_kind = 2'd0;
     aw_streak = 0;
     aw_follow = 1'b0;
+    shape_gpu_ps = 0;
+    shape_fabric_ps = 0;
+    shape_offset_ps = 0;
+    quiet_cycles = 0;
+    quiet_left = 0;
+    quiet_risen = 1'b0;
+    back_low = 1'b0;
     rast_valid = 1'b0;
     rast_data = '0;
     pc = 0;

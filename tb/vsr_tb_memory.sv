@@ -32,7 +32,7 @@ module vsr_tb_memory (
   input  logic [79:0]  read_error,
   input  logic [79:0]  aw_block,
   input  logic [95:0]  slow_read,
-  input  logic [95:0]  slow_write
+  input  logic [96:0]  slow_write
 );
 
   localparam logic [1:0] SLVERR = 2'b10;
@@ -52,6 +52,7 @@ module vsr_tb_memory (
   logic [39:0]  ar_address [$];
   logic [7:0]   ar_length [$];
   longint       ar_time [$];
+  int           b_burst [$];
   int           w_beat;
   int           bursts;
   int           r_beat;
@@ -69,6 +70,14 @@ module vsr_tb_memory (
   assign arready = arready_q & rst_n;
   assign bvalid = bvalid_q & rst_n;
   assign rvalid = rvalid_q & rst_n;
+
+  // With slow_write[96] set a write lands only with its B response, so a fabric reset
+  // drops every write not yet answered. Later writes queue behind a held one to keep
+  // issue order.
+  logic [35:0]  held_beat [$];
+  logic [127:0] held_data [$];
+  logic [15:0]  held_strobe [$];
+  int           held_burst [$];
 
   // values present at the next rising edge
   logic         seen_aw;
@@ -245,6 +254,11 @@ module vsr_tb_memory (
       b_response.delete();
       b_time.delete();
       b_address.delete();
+      b_burst.delete();
+      held_beat.delete();
+      held_data.delete();
+      held_strobe.delete();
+      held_burst.delete();
       ar_address.delete();
       ar_length.delete();
       ar_time.delete();
@@ -279,7 +293,14 @@ module vsr_tb_memory (
 
       // write data lands beat by beat once its address is known
       while (aw_address.size() > 0 && w_data.size() > 0) begin
-        write_beat(36'((aw_address[0] >> 4) + w_beat), w_data[0], w_strobe[0]);
+        if (slow_write[96] || held_beat.size() > 0) begin
+          held_beat.push_back(36'((aw_address[0] >> 4) + w_beat));
+          held_data.push_back(w_data[0]);
+          held_strobe.push_back(w_strobe[0]);
+          held_burst.push_back(bursts);
+        end else begin
+          write_beat(36'((aw_address[0] >> 4) + w_beat), w_data[0], w_strobe[0]);
+        end
         void'(w_data.pop_front());
         void'(w_strobe.pop_front());
         w_beat++;
@@ -287,6 +308,7 @@ module vsr_tb_memory (
           // with bit 80 set only odd-numbered responses fail, to tell queued responses apart
           b_response.push_back(inside_range(aw_address[0], write_error[79:0]) && !(write_error[80] && !bursts[0])
                                ? SLVERR : 2'b00);
+          b_burst.push_back(bursts);
           bursts++;
           if (inside_range(aw_address[0], slow_write[79:0]))
             b_time.push_back(cycle + longint'(slow_write[95:80]));
@@ -301,6 +323,11 @@ module vsr_tb_memory (
 
       // write responses
       if (seen_b) begin
+        while (held_burst.size() > 0 && held_burst[0] == b_burst[0]) begin
+          write_beat(held_beat.pop_front(), held_data.pop_front(), held_strobe.pop_front());
+          void'(held_burst.pop_front());
+        end
+        void'(b_burst.pop_front());
         void'(b_response.pop_front());
         void'(b_time.pop_front());
         void'(b_address.pop_front());

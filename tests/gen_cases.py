@@ -36,6 +36,8 @@ OP_SLOW_WRITE = 0x11
 OP_RETURN_LIMIT = 0x12
 OP_WAKE = 0x13
 OP_AW_STREAK = 0x14
+OP_RESET_SHAPE = 0x15
+OP_QUIET = 0x16
 
 # reset selection and triggers
 RESET_GPU = 1
@@ -45,6 +47,7 @@ TRIGGER_NOW = 0
 TRIGGER_AW = 1
 TRIGGER_AR = 2
 TRIGGER_RAST = 3
+TRIGGER_BACK = 4
 COUNT_GPU = 1 << 2
 MID_CYCLE = 1 << 3
 FOLLOW_FROM_RELEASE = 1 << 4
@@ -59,6 +62,9 @@ WAKE_NONE = 0
 WAKE_RAST = 1
 WAKE_B = 2
 WAKE_R = 3
+
+# memory writes land only with their B response
+POSTED_WRITES = 1 << 96
 
 # memory image entries
 IMAGE_EXACT = 1
@@ -84,6 +90,21 @@ RANDOM_STARTS = 4
 # A fabric reset alone does not touch rast_ready.
 RETURN_LIMITS = {RESET_GPU: 43, RESET_FABRIC: 0, RESET_BOTH: 58}
 
+# Overlapping resets of unequal length: gpu_rst_n low for 60 to 160 ns, and a 10 ns
+# fabric_rst_n that falls 0 to 3 ns after it. The gpu_rst_n lengths are spread evenly
+# over that range, because the fabric side repeats its handshake about every 50 ns while
+# gpu_rst_n is held, and the release must meet each phase of it.
+OVERLAP_EPISODES = 144
+OVERLAP_REPLAY_EVERY = 4
+QUIET_CYCLES = 400
+MINIMUM_RESET_PS = 10000
+
+# second fabric reset before an ABORTED descriptor is answered: fabric cycles from its AW
+# with the B response held, or from the return of the fabric side with memory answering
+SECOND_RESET_HELD = [50 + 750 * step // 7 for step in range(8)]
+SECOND_RESET_BACK = list(range(6))
+HELD_RESPONSE_CYCLES = 4000
+
 # the reset handshake allows periods up to 7:4 apart, so 519 ps against the 909 ps gpu_clk
 FAST_FABRIC_PS = 540
 
@@ -102,7 +123,7 @@ def address_range(low, high):
 
 # array sizes of the bench
 STIM_SIZE = 65536
-IMAGE_SIZE = 16384
+IMAGE_SIZE = 32768
 SHADER_SIZE = 65536
 PRELOAD_SIZE = 4096
 
@@ -933,6 +954,60 @@ class ResetCase(Case):
         self.op(OP_RETURN_LIMIT, 0)
         self.take_streams(ROLE_REQUIRED)
 
+    # both resets of the idle block, then a REPLAY of the last clean record from the first
+    # cycle after gpu_rst_n rises, or nothing for QUIET_CYCLES
+    def overlap(self, gpu_ps, replay):
+        rng = self.rng
+        offset_ps = rng.randrange(0, 3001)
+        self.op(OP_RESET_SHAPE, gpu_ps | (MINIMUM_RESET_PS << 24) | (offset_ps << 48))
+        if not replay:
+            self.op(OP_QUIET, QUIET_CYCLES)
+        flags = MID_CYCLE if rng.random() < 0.5 else 0
+        self.op(OP_RESET, self.reset_word(RESET_BOTH, TRIGGER_NOW, rng.randrange(2, 12), flags))
+        self.op(OP_RECOVER)
+        if replay:
+            # the attribute base is 0 after the gpu reset
+            self.fresh(self.last_memory)
+            self.model.attr_base = 0
+            self.send(vm.replay(self.last_record))
+            self.check_error()
+            self.take_streams(ROLE_REQUIRED)
+        else:
+            self.gap(QUIET_CYCLES + 10)
+        self.recover(error=0, wait=False)
+
+    # T0 to A is written whole, T1 to A is aborted by a fabric reset while the B response of
+    # its first write is held, and a second fabric reset cuts its ABORTED descriptor
+    def second_abort(self, delay, held):
+        rng = self.rng
+        address = self.record_address()
+        descriptor = address_range(address, address + 16)
+        self.send(*random_tile(rng, address, 5, 30))
+        self.idle()
+        self.op(OP_SLOW_WRITE, descriptor | (HELD_RESPONSE_CYCLES << 80) | POSTED_WRITES)
+        self.op(OP_RESET, self.reset_word(RESET_FABRIC, TRIGGER_AW, rng.randrange(4, 24), MID_CYCLE)
+                | (descriptor << 48))
+        self.send(*random_tile(rng, address, 4, 20))
+        final = self.model.records[-1][1][-1][1]
+        status = ((final >> 64) & 0x7C) | (1 << vm.ST_ABORTED)
+        aborted = (final & 0xFFFFFFFF) | (status << 64)
+        self.op(OP_RECOVER)
+        if held:
+            self.op(OP_RESET, self.reset_word(RESET_FABRIC, TRIGGER_AW, delay, MID_CYCLE) | (descriptor << 48))
+        else:
+            self.op(OP_SLOW_WRITE, POSTED_WRITES)
+            self.op(OP_RESET, self.reset_word(RESET_FABRIC, TRIGGER_BACK, delay, MID_CYCLE))
+        self.op(OP_RECOVER)
+        self.op(OP_SLOW_WRITE, 0)
+        self.fresh()
+        self.model.memory.write(address >> 4, aborted)
+        self.idle()
+        self.send(vm.replay(address))
+        self.check_error()
+        self.take_streams(ROLE_REQUIRED)
+        self.image.append((IMAGE_PART, (address >> 4, 0xFFFF, aborted)))
+        self.recover(error=1, wait=False)
+
 
 def run_reset_gpu(prims):
     case = ResetCase("reset_gpu", 110, prims)
@@ -1025,7 +1100,13 @@ def run_reset_fabric(prims):
         episode += 1
         case.episode_start(episode, "linkup", delay)
         case.follow(RESET_FABRIC, delay, from_release=False)
-    minimum_length(case, RESET_FABRIC, episode, 111)
+    episode = minimum_length(case, RESET_FABRIC, episode, 111)
+
+    for held, delays in ((True, SECOND_RESET_HELD), (False, SECOND_RESET_BACK)):
+        for delay in delays:
+            episode += 1
+            case.episode_start(episode, "held" if held else "back", delay)
+            case.second_abort(delay, held)
     return case
 
 
@@ -1050,7 +1131,15 @@ def run_reset_both(prims):
     case.disturbed(RESET_BOTH, TRIGGER_NOW, case.rng.randrange(5, 60), block_aw=False, stall=False,
                    tile_headers=40, extra=4)
     case.recover(error=0)
-    minimum_length(case, RESET_BOTH, episode, 112)
+    episode = minimum_length(case, RESET_BOTH, episode, 112)
+
+    # the parameter is the length of gpu_rst_n in ps
+    for number in range(OVERLAP_EPISODES):
+        episode += 1
+        replay = number % OVERLAP_REPLAY_EVERY == OVERLAP_REPLAY_EVERY - 1
+        gpu_ps = 60000 + (100000 * number + case.rng.randrange(100000)) // OVERLAP_EPISODES
+        case.episode_start(episode, "replay" if replay else "overlap", gpu_ps)
+        case.overlap(gpu_ps, replay)
     return case
 
 
@@ -1080,6 +1169,7 @@ def minimum_length(case, which, episode, seed):
         case.episode_start(episode, "first", firsts.index(first))
         case.first_access(which, first, RETURN_LIMITS[which])
     case.memory()
+    return episode
 
 
 RUNS = [run_workload, run_idle, run_replay, run_ordering, run_short_tiles, run_fast_clear, run_errors,
