@@ -249,6 +249,12 @@ RESOLVE_HOLD_BUILD ?= build/resolve_hold
 resolve-hold:
 	scripts/resolve_hold.sh $(RESOLVE_HOLD_BUILD)
 
+# the reset controller alone under random resets at four clock pairs (RESET_CTRL names another copy)
+RESET_OVERLAP_BUILD ?= build/reset_overlap
+.PHONY: reset-overlap
+reset-overlap:
+	scripts/reset_overlap.sh $(RESET_OVERLAP_BUILD)
+
 # Murphi models; run outside CI
 model:
 	$(MAKE) -C model/murphi

@@ -10,7 +10,8 @@ in the same way before it was built, and its findings are G1 to G7. A reading of
 hand-off set, scripts and records of release 1.1 found H1 to H5, and the SRAM views'
 flat check values gave E1. The plan for the derivative ``otley_vsr_2k`` at 2,048
 primitives was reviewed against its budgets before its work began, and its findings are
-D1 to D5. Each row gives the fix and the test or run that covers it.
+D1 to D5. F1 and F2 are faults of the laid-out block under resets that the bench did not
+apply then. Each row gives the fix and the test or run that covers it.
 
 Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected with
 ``+test=NAME``. All twelve pass on the RTL at ``PRIMS`` = 512, and sign-off's gatesim
@@ -500,3 +501,31 @@ twelve pass on its RTL. The two Murphi models are described in the specification
        195 s), while a flow run of 7 threads shared the machine; on a clone of ba09279,
        with the derivative's detailed routing beside it, 19 minutes 33 seconds. It is
        measured again at the release.
+   * - F1
+     - ``gpu_rst_n`` low for 60 to 160 ns with a 10 ns ``fabric_rst_n`` falling 0 to
+       3 ns after it. While ``gpu_rst_n`` is held, the fabric side offers the link from
+       RISE and takes the offer back after 15 cycles, again and again. A gpu side whose
+       reset ends as an offer is taken back enters RISE, takes it and leaves reset, then
+       sees ``link_ack`` at 0 and clears the link with both inputs high: ``sts_idle``
+       rises and falls again, and a REPLAY taken then aborts.
+     - high
+     - RISE takes an offer that it saw on entry only once ``link_req`` has been 1 for 15
+       cycles (``stale_offer``), and drops it if ``link_ack`` falls meanwhile. A
+       withdrawal on the live reset request instead leaves the link down after some
+       overlaps (``make reset-overlap`` with that change: 7, 429, 0 and 31 of 2,000
+       episodes at its four clock pairs).
+     - command-protocol model (an offer the gpu side has taken is never taken back; the
+       previous rule fails after 719 states), ``reset_both`` overlap and replay, and
+       ``make reset-overlap`` (the controller alone, 2,000 random resets at each of four
+       clock pairs; the previous rule fails 20, 37, 12 and 15 episodes)
+   * - F2
+     - A fabric reset aborts a tile after its first write. Its ABORTED descriptor is
+       written once the link runs, and a second fabric reset falls before that
+       descriptor's B response. The tile was counted as resolved at the second link
+       clear, so the record kept the older tile's complete descriptor and a REPLAY
+       returned the older tile as current data.
+     - high
+     - The aborted tile stays in resolve until its ABORTED descriptor's B response. A
+       link clear before it returns the tile to write the descriptor again, uncounted.
+     - ``reset_fabric`` held 50 to 800 and back 0 to 5 (all 14 fail on the previous
+       RTL)

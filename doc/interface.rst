@@ -870,8 +870,9 @@ it leaves reset. No response is expected for a transaction issued before
 may or may not have taken effect, in issue order.
 
 After a ``fabric_rst_n`` alone, a resolve that had issued its first write but not its
-final descriptor writes a descriptor with ABORTED set once the link runs again. A resolve
-that had issued no write starts again, with no error. A tile whose final descriptor had
+final descriptor writes a descriptor with ABORTED set once the link runs again, and
+writes it again after every later ``fabric_rst_n`` that comes before its B response. A
+resolve that had issued no write starts again, with no error. A tile whose final descriptor had
 been issued counts as resolved, and its record holds either the final descriptor or the
 incomplete one. A replay aborts unless it has taken the last beat of its index buffer
 from the R crossing FIFO, which the link clear empties. Queued REPLAYs and ended tiles go

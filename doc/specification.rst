@@ -894,8 +894,10 @@ the handshake has completed, so it can outlast the reset input.
    - The tile being resolved is aborted if its first write has been issued. Its slot is
      released and ``sts_error`` is set. When the link runs again its descriptor is
      written with ABORTED set and COMPLETE clear (`Resolve abort`_). This is not the
-     record's first write, so it does not wait at the address interlock. After its B
-     response the tile counts as resolved.
+     record's first write, so it does not wait at the address interlock. The tile stays
+     in resolve until that descriptor's B response and then counts as resolved. A link
+     clear before the response voids it like the first write, and the descriptor is
+     written again when the link runs.
    - The tile being resolved starts again from the beginning when the link runs again,
      with no error, if none of its writes had been issued.
    - A replay aborts unless it has taken the last beat of its index buffer from the R
@@ -977,14 +979,17 @@ that answer's way back, it waits 15 of its cycles.
    * - RISE
      - 1
      - 0
-     - UP when ``link_ack`` is seen at 1
+     - UP when ``link_ack`` is seen at 1. An offer already seen on entry is taken only
+       once ``link_req`` has been 1 for 15 cycles.
    * - ABORT (fabric reset alone)
      - 0
      - 0
      - UP when ``link_ack`` is seen at 1, or CLEAR when its own reset is asserted first
 
-``gpu_reset`` is asserted from the reset request until the edge on which RISE sees
-``link_ack`` at 1. In ABORT the gpu domain is not in reset.
+``gpu_reset`` is asserted from the reset request until the edge on which RISE moves to
+UP. In ABORT the gpu domain is not in reset, unless its own reset came in UP before its
+7-cycle hold. It then stays in reset through ABORT and, once the link is back, runs its
+own handshake from UP, so the fabric side drains and stops once more.
 
 .. list-table:: fabric side
    :header-rows: 1
@@ -1017,8 +1022,9 @@ that answer's way back, it waits 15 of its cycles.
    * - RISE
      - 1
      - 0
-     - UP when ``link_req`` is seen at 1, or HOLD when its own reset is asserted and
-       ``link_req`` has not been seen at 1 for 15 cycles
+     - UP when ``link_req`` is seen at 1, or HOLD when ``link_req`` has not been seen at
+       1 for 15 cycles (its own reset request is held until UP, so this holds after its
+       reset input has risen)
 
 ``fabric_reset`` is asserted in every fabric state except UP and DRAIN, and also while
 the fabric's own reset request is held, from the request until STOP or RISE moves to UP.
@@ -1033,6 +1039,17 @@ The gpu side leaves HOLD for CLEAR, and CLEAR for RISE, only once it has seen
 ``link_ack`` at 0 at least 15 gpu cycles after its own ``link_req`` fell (the
 ``ack_dropped`` flag). An acknowledgement of 1 that it sees afterwards is then always a
 fresh answer, never the level of a fabric side still in DRAIN from an earlier request.
+
+While one reset outlasts the other, the fabric side in RISE takes its offer back after
+15 cycles without ``link_req`` and offers again after HOLD and CLEAR. An offer that the
+gpu side has already seen when it enters RISE can be one that is being taken back, so
+RISE takes it only once ``link_req`` has been 1 for 15 gpu cycles (the ``stale_offer``
+flag). That covers the crossing of ``link_req`` (up to 3 fabric cycles), the fabric
+side's answer and its way back (up to 4 gpu cycles) at any ratio within 7:4. If
+``link_ack`` falls meanwhile, the next offer is taken at once. The gpu side therefore
+never leaves reset on an offer that is taken back, which would clear the link with both
+reset inputs high.
+
 Sending a side to CLEAR, rather than HOLD, when both resets are seen lets the fabric
 clear its FIFO halves under a running gpu half; the command-protocol model finds that
 after 937 states.
@@ -1074,6 +1091,10 @@ crossing of the handshake.
      - both domains
      - about 38 ``fabric_clk`` and 4 ``gpu_clk`` cycles, since the fabric's 15-cycle
        wait and its 7-cycle release set the pace and no drain runs
+
+Where ``gpu_rst_n`` is held longer and ends after the fabric side has offered the link,
+RISE waits up to 15 more ``gpu_clk`` cycles, or about 40 ``fabric_clk`` cycles for a
+new offer if that one is taken back.
 
 
 Reset tests
@@ -1139,7 +1160,8 @@ Unless the table says otherwise, an input is held low for exactly 10 ns (8
        tile (first 0), one of its coverage blocks (first 1) or a REPLAY (first 2). The
        tile and the replays that follow must be exact.
    * - The resets at the minimum length
-     - every episode of the three runs except ``reset_both`` tile (15 ns)
+     - every episode of the three runs except ``reset_both`` tile (15 ns), overlap and
+       replay
      - 10 ns is 8 ``fabric_clk`` and 11 ``gpu_clk`` cycles. The handshake that the
        length must cover is tested by a 10 ns reset of the other domain, timed in that
        domain's cycles: in ``reset_gpu`` release 0 to 13 and ``reset_fabric`` release
@@ -1163,6 +1185,25 @@ Unless the table says otherwise, an input is held low for exactly 10 ns (8
        the last. Half the resets fall in the middle of a cycle, and in ``reset_both``
        the inputs are skewed by up to 3 ``gpu_clk`` cycles. The seed is printed in the
        episode line, and ``tests/gen_cases.py`` draws the traffic from it.
+   * - Overlapping resets of unequal length
+     - ``reset_both`` overlap and replay (144 episodes); the parameter is the length of
+       ``gpu_rst_n`` in ps
+     - ``gpu_rst_n`` is low for 60 to 160 ns, the lengths spread evenly over the range so
+       that the release meets every phase of the fabric side's repeated offer, and a
+       10 ns ``fabric_rst_n`` falls 0 to 3 ns after it. In overlap the block stays idle
+       for 400 ``gpu_clk`` cycles, and once ``sts_idle`` has risen it must not fall
+       again, with no transfer at any port. In replay (every fourth episode) a REPLAY of
+       the last clean record is offered from the first ``gpu_clk`` cycle after the
+       release and must return whole, with ``sts_error`` 0.
+   * - A second fabric reset before an ABORTED descriptor is answered
+     - ``reset_fabric`` held 50 to 800 and back 0 to 5
+     - Tile T0 to A is written and answered, then tile T1 to A is aborted by a fabric
+       reset while the memory holds the B response of its first write. The memory
+       drops every unanswered write at a fabric reset. held k: the B response of the
+       ABORTED descriptor is held too, and a second fabric reset falls k
+       ``fabric_clk`` cycles after its AW. back k: the memory answers at once, and the
+       second reset falls k cycles after the fabric side is back. A REPLAY of A must
+       then send the abort beat alone, and A's descriptor must hold ABORTED.
    * - In each cycle of a transfer between clocks
      - read 0 to 25 and write 0 to 31, in each of the three runs
      - Memory answers in 2 ``fabric_clk`` cycles. read k: a REPLAY of a clean record,
@@ -1174,6 +1215,19 @@ Unless the table says otherwise, an input is held low for exactly 10 ns (8
        is taken. The first W and AW words are pushed at about k = 10 and 11, leave the
        FIFOs at 15, are accepted at the port at 16 and 17, are answered at 21, and the
        B response is pushed at 22 and popped on the gpu side at 26.
+
+The reset controller is also simulated alone by ``make reset-overlap``
+(``tb/vsr_reset_ctrl_tb.sv``, Verilator, every flop from a random value). Each run
+applies 2,000 random resets, gpu alone, fabric alone or both in either order, each 10 to
+200 ns long and the second starting 0 to 200 ns after the first, at the clock pairs
+909/1,250, 909/519, 909/1,591 and 10,000/10,000 ps. It checks that neither domain
+leaves reset early, that a side that is up with both inputs high stays up until an
+input falls, and that both sides are up within a bound after the later release: the
+longest time of the table above for the pair plus one offer taken back (15, 15 and 7
+``fabric_clk`` cycles and four state edges). With the default seeds (1 to 4) the longest
+times are 45.4, 37.9, 54.1 and 535.9 ns against bounds of 114.9, 61.5, 139.8 and
+990.0 ns. Seed 24 at 10,000/10,000 ps fails the second check in one episode, a gpu reset
+in UP before its hold followed by a fabric reset (`Reset handshake`_).
 
 Memories
 --------
@@ -2256,8 +2310,8 @@ effect, in order.
 It checks that a slot has one owner at a time, that a REPLAY returns the record of the
 last tile to its address that ended before it (or the older contents), that no record is
 read while it is being written or written while it is being read, that records are
-written in end order, that both halves of a FIFO agree whenever either reads it, and
-deadlock. For the deadlock check the environment may stop resetting and sending commands
+written in end order, that both halves of a FIFO agree whenever either reads it, that an
+offer of the link that the gpu side has taken is never taken back, and deadlock. For the deadlock check the environment may stop resetting and sending commands
 in any state, and every stuck state that is not idle is then an error (rumur's stuck
 detection).
 
@@ -2267,7 +2321,12 @@ taken to follow its W beats), the record pipeline and tile store (a tile records
 once), SET_ATTR, malformed packets, B and R error responses, ``axi_rlast`` mismatches and
 ``sts_error``. Clock timing is abstracted: a FIFO crossing is atomic, the 7-cycle level
 holds are modelled as the other side having sampled the level, and the 15-cycle waits as
-the gpu side having answered. To stay under five minutes, a side sees the other side's
+the gpu side having answered. The fabric side's 15 cycles in RISE are modelled as the
+offer having grown old (seen by the gpu side, its immediate moves made, any change of
+``link_req`` crossed), and the gpu side's 15 cycles before it takes an offer seen on
+entry to RISE as ``link_req`` having crossed and the fabric side's answer having crossed
+back. The two resets rise and fall independently, so overlaps of unequal length are
+covered. To stay under five minutes, a side sees the other side's
 reset at the instant it asserts (the slow release is kept), and the ``ack_dropped`` flag
 and the HOLD-to-CLEAR step are one move. Whether the flag is also needed on the step from
 CLEAR to RISE was not settled: the model with that guard removed found nothing within
@@ -2294,13 +2353,21 @@ With the rules weakened, the model fails as follows, which settled four decision
 #. Started from every power-up state pair, a fabric side that left HOLD on seeing
    ``link_req`` at 0 deadlocked after 291 states: the pairs (gpu HOLD, fabric RISE) and
    (gpu RISE, fabric HOLD) each waited for the other. The fabric side therefore always
-   waits 15 cycles in HOLD, and withdraws from RISE to HOLD when its own reset is
-   asserted and ``link_req`` has not come for 15 cycles.
+   waits 15 cycles in HOLD, and withdraws from RISE to HOLD when ``link_req`` has not
+   come for 15 cycles while its reset request is held. The request is held until UP,
+   since a withdrawal that needs the reset input still low leaves the link down after
+   some overlapping resets.
 #. A side sent to CLEAR when it sees both resets lets the fabric clear its FIFO halves
    under a running gpu half after 937 states, and a gpu side that leaves HOLD on a plain
    ``link_ack`` of 0 does the same after 1,116 states. Both sides therefore go to HOLD,
    and the gpu side waits for ``ack_dropped``. This gives the handshake a known state
    under reset, which the four-state simulation of the netlist needs.
+#. With RISE taking every offer at once, the gpu side left reset on an offer that the
+   fabric side then took back, after 719 states: the fabric side offers the link while
+   ``gpu_rst_n`` is held, the offer grows old, ``gpu_rst_n`` rises, the gpu side enters
+   RISE and takes the offer, and the fabric side withdraws it. RISE therefore takes an
+   offer seen on entry only after 15 cycles (``stale_offer``). With that rule the model
+   passes 36,281,216 states.
 
 Record pipeline
 ~~~~~~~~~~~~~~~

@@ -23,6 +23,7 @@ step() {
 # generated cases and macro views, which both levels read
 step common cases make check-cases > build/ci/common.steps
 step common views make macro-views >> build/ci/common.steps
+step common reset-overlap make reset-overlap >> build/ci/common.steps
 
 # base: function, the flow through placement with its checks, early sign-off on the placed database
 base() {
@@ -54,4 +55,4 @@ cat build/ci/common.steps build/ci/otley_vsr.steps build/ci/otley_vsr_2k.steps
 passed=$(cat build/ci/*.steps | grep -c '^PASS ')
 failed=$(cat build/ci/*.steps | grep -c '^FAIL ')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
