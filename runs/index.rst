@@ -285,8 +285,32 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,249
+   * - :doc:`r37-reset-mends-layout`
+     - 49014f1 (the reset mends)
+     - clean clone of 49014f1: ``make signoff``, SIGNOFF PASS
+     - 76,108 standard cells
+     - +10.0 / 0 (sign-off)
+     - met (sign-off)
+     - +1.4 ps at FF, 1,402 hold buffers
+     - 0
+     - 0
+     - 16,213
+   * - :doc:`r37-reset-mends-layout` (``otley_vsr_2k``)
+     - 49014f1 (the reset mends)
+     - clean clone of 49014f1: ``make signoff``, through global route
+     - 125,773 nets at global route
+     - +1.7 / 0 at global route
+     - +43.0 / 0 at global route
+     - +9.0 ps at FF at global route
+     - 0
+     - n/a
+     - n/a
 
 Other records:
+
+- :doc:`r36-reset-faults`: two reset faults (overlapping resets, and a second fabric
+  reset before an ABORTED descriptor is answered), the command-protocol model's new
+  property, the mends and the bench and unit-bench tests that fail before them.
 
 - :doc:`r31-base-equivalence`: the base's synthesized netlist after the derivative's RTL
   changes, equal in text to release 1.4's, and the check failing on a netlist with one

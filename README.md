@@ -23,70 +23,74 @@ M9 straps. Signal wires are not drawn. It is drawn by
 
 ## Status
 
-**Base `otley_vsr`: signed off.** The last release is 1.4, commit 0df99e1, signed off
-by run r27 (`make signoff` of a clean checkout, then a `--release` run with an empty
-pending list). The releases and their runs are listed in
+**Base `otley_vsr`: signed off on the branch, not released.** The last release is 1.4,
+commit 0df99e1, signed off by run r27 (`make signoff` of a clean checkout, then a
+`--release` run with an empty pending list). The releases and their runs are listed in
 [runs/releases.rst](runs/releases.rst); each release builds from its own commit.
 
+Since then two reset faults have been mended in the RTL at commit 49014f1 (runs r36 and
+r37, review rows F1 and F2):
+
+- After overlapping resets of unequal length the gpu side could leave reset on an offer
+  of the link that the fabric side was taking back, and clear the link with both reset
+  inputs high. RISE now takes an offer that it saw on entry only after `link_req` has
+  been up for 15 cycles. Tests: the command-protocol model's new property, 144 episodes
+  in `reset_both`, and `make reset-overlap` (the controller alone at four clock pairs).
+- A second fabric reset before an aborted tile's ABORTED descriptor was answered left
+  the record holding the older tile's complete descriptor. The aborted tile now stays in
+  resolve until that response and writes its descriptor again after a link clear.
+  Tests: 14 episodes in `reset_fabric`.
+
+The mends change the base's netlist, so the base was laid out anew from a fresh clone of
+49014f1 by `make signoff` (run r37), and signed off:
+
     SIGNOFF PASS otley_vsr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS otley_vsr: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The branch now builds two levels from one RTL. The derivative's RTL changes are made
-under generates on `PRIMS`, and the base's synthesized netlist is equal in text to
-release 1.4's (run r31, again at 4ce8aa6). At commit 1768536 `make signoff-otley_vsr`
-of a fresh clone rebuilt the layout of trial r28 byte for byte (final netlist and DEF)
-and signed it off (run r35):
-
-    SIGNOFF PASS otley_vsr: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-
-(`lock` found no locked files to compare beside that clone; in the project's own
-checkout `signoff lock` passes.)
-That layout has not yet been released from a clean checkout of one commit together with
-the derivative. `make signoff` exits non-zero while an own check fails: on the base that
-is the global-route hold view, listed below.
+Every own check passes but the global-route hold view, listed below, and the hand-off
+set was written and read back (r37). This layout is not yet released: a release needs
+both levels signed off from one commit.
 
 **Derivative `otley_vsr_2k`: not signed off.** Its function is complete at 2,048
 primitives: bench, coverage and mutants at the bars, the resolve-unit slot-hold bench,
-and review rows D1 to D5 (runs r30, r34). Its first synthesis counted 125,944 cells
-against the plan's 118,000 (r30). With the registered slice select that its placement
-called for, its placement meets timing at SS (+7.3 ps, r34). Its first full pass
-reached detailed routing with setup 1.0 ps short on one endpoint and hold met at global
-route, and was not finished; its routed layout, sign-off, own checks and hand-off set are
-open, and its RTL freeze and outline goal are not yet declared. `signoff/pending` lists
-the derivative's first layout and own checks, and the base's global-route hold view.
+and review rows D1 to D5 (runs r30, r34). Its layout with the reset mends, from the same
+clone (r37), met setup and hold after global route with no overflow (+1.7 ps at SS, +9.0 ps at FF)
+and was in detailed routing when these figures were written.
+Its sign-off run, own checks and hand-off set are open, and its RTL freeze and outline
+goal are not yet declared. `signoff/pending` lists them and the base's global-route hold
+view.
 
 ### Base `otley_vsr`
 
-Every figure in the next table is from run r35 (the branch's build of trial r28's
-layout at commit 1768536) unless another run is named. Release 1.4's own layout (run
-r26) is compared with it under [Release 1.4 against release 1.3](#release-14-against-release-13).
+Every figure in the next table is from run r37 (the layout of commit 49014f1, with the
+reset mends) unless another run is named. Release 1.4's own layout (run r26) is compared
+with it under [Release 1.4 against release 1.3](#release-14-against-release-13).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r35 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r37 |
 | acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline | bench |
-| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +10.0 ps (`u_replay.id_read[1]` to `u_replay.head_id[31]`) | sign-off `slack`, r35 |
-| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+10.2 ps in the flow's final stage) | sign-off `slack`, r35 |
-| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +1.5 ps at FF, +12.8 ps at SS | sign-off `slack`, r35 |
-| SRAM input checks | 10% of each view's constraint (5 ps) | in the committed constraints of both modes; every check met at SS, TT and FF | sign-off `slack`, r35 |
-| shift mode (10 ns) | setup and hold met | setup +6.12 ns, hold as above | sign-off `slack`, r35 |
-| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 25.0 ps and 17.0 ps at SS (22.9 and 14.4 ps at FF) | sign-off `clocks`, `make layout-targets`, r35 |
-| clock slew | at most 60 ps at TT | 51.4 ps | sign-off `clocks`, r35 |
-| signal slew | at most 0.32 ns | 0.279 ns at FF, 0.278 ns at SS | sign-off `electrical`, r35 |
-| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r35 |
-| outline and floorplan | 3:2, die at most 30,332 um²; release 1.3's ports, pins, pin order and outline | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²); `frozen` passes against release 1.3's floorplan | sign-off `goals` and `frozen`, r35 |
-| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r35 |
-| SLVT share | at most 25% of cells | 2.56% (1,953 of 76,193 standard cells) | `make layout-targets`, r35 |
-| idle standard-cell power | at most 15% of full load | 5.4% (1.36 of 24.94 mW at TT) | sign-off `power` on each run, r35 |
-| replay-only standard-cell power | at most 45% of full load | 33.4% (8.33 mW) | sign-off `power` on each run, r35 |
-| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r35 |
-| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.72% VDD at sign-off's 58.75 mW; 2.15% VDD and 1.75% VSS at 1.25 times (maps in the power and IR report) | sign-off `ir`, `scripts/ir_map.py`, r35 |
-| size | about 50,000 placed instances; sign-off's bound 150,000 (1.5 times the limits' 100,000) | 67,524 logic cells, buffers and ties aside (76,193 placed standard cells without fillers) | sign-off `size`, r35 |
-| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,167 to 2,182 flops, 2 fabric_clk chains of 1,374 and 1,380; all shift clean through the final netlist (4,427 cycles) | `scripts/scan_shift.py`, r35 |
-| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r35 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r35 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 16 of 20 | sign-off `mutants`, r35 |
-| hand-off models and constraints | no port check more than 2 ps more optimistic than the netlist, constraints within 1 ps | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner) | `make handoff-check`, r35 |
+| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +10.0 ps (`u_replay.gear_select[24]` to `u_replay.u_rank.lookup_count[4][6]`) | sign-off `slack`, r37 |
+| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+26.3 ps in the flow's final stage) | sign-off `slack`, r37 |
+| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +1.4 ps at FF, +23.0 ps at SS | sign-off `slack`, r37 |
+| SRAM input checks | 10% of each view's constraint (5 ps) | in the committed constraints of both modes; every check met at SS, TT and FF | sign-off `slack`, r37 |
+| shift mode (10 ns) | setup and hold met | setup +6.14 ns, hold as above | sign-off `slack`, r37 |
+| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 24.7 ps and 20.1 ps at SS (21.8 and 19.7 ps at FF) | sign-off `clocks`, `make layout-targets`, r37 |
+| clock slew | at most 60 ps at TT | 38.8 ps | sign-off `clocks`, r37 |
+| signal slew | at most 0.32 ns | 0.308 ns at SS, 0.246 ns at FF | sign-off `electrical`, r37 |
+| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r37 |
+| outline and floorplan | 3:2, die at most 30,332 um²; release 1.3's ports, pins, pin order and outline | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²); `frozen` passes against release 1.3's floorplan | sign-off `goals` and `frozen`, r37 |
+| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r37 |
+| SLVT share | at most 25% of cells | 2.21% (1,679 of 76,108 standard cells) | `make layout-targets`, r37 |
+| idle standard-cell power | at most 15% of full load | 5.5% (1.34 of 24.40 mW at TT) | sign-off `power` on each run, r37 |
+| replay-only standard-cell power | at most 45% of full load | 34.1% (8.32 mW) | sign-off `power` on each run, r37 |
+| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r37 |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.74% VDD at sign-off's 58.21 mW; 2.17% VDD and 1.75% VSS at 1.25 times (maps in the power and IR report) | sign-off `ir`, `scripts/ir_map.py`, r37 |
+| size | about 50,000 placed instances; sign-off's bound 150,000 (1.5 times the limits' 100,000) | 67,016 logic cells, buffers and ties aside (76,108 placed standard cells without fillers) | sign-off `size`, r37 |
+| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,169 to 2,180 flops, 2 fabric_clk chains of 1,375 and 1,379; all shift clean through the final netlist (4,423 cycles) | `scripts/scan_shift.py`, r37 |
+| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r37 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r37 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 | sign-off `mutants`, r37 |
+| hand-off models and constraints | no port check more than 2 ps more optimistic than the netlist, constraints within 1 ps | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner) | `make handoff-check`, r37 |
 
 ### Release 1.4 against release 1.3
 
@@ -94,15 +98,15 @@ Release 1.4's targets are set against release 1.3 (run r20) and judged by
 `make own-checks` (`scripts/power_classes.py`) and by the `power_mw` goal in
 `signoff/otley_vsr.toml`:
 
-| target | bound | release 1.3 (r20) | release 1.4 (r26, r27) | trial r28, rebuilt on the branch as r35, not released |
+| target | bound | release 1.3 (r20) | release 1.4 (r26, r27) | the branch with the reset mends (r37), not released |
 |---|---|---|---|---|
-| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 25.14 mW (9.3% below), pass | 24.94 mW, pass |
-| sign-off `power_mw` (with the macros) | at most 60.16 mW | 61.55 mW | 58.95 mW, pass (`goals`) | 58.75 mW, pass |
-| standard-cell area | at most 11,624.09 um² (3% below 11,983.6) | 11,983.6 um² | 11,775.3 um² (1.74% below), **miss** | 11,624.0 um² (3.000% below), pass |
-| hold buffers | at most 2,343 | 4,689 | 1,339, pass | 1,250, pass |
-| setup at SS, hold at FF (sign-off) | at least 0 | +21.2 ps, +0.001 ps | +1.7 ps, +0.45 ps, pass | +10.0 ps, +1.5 ps, pass |
-| every check that release 1.3 passes | pass | pass | pass (SIGNOFF PASS with `--release`, own checks as above) | SIGNOFF PASS (r28, r35), same own checks |
-| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final stage within 0.3 ps on 46 of 46 endpoints; global route 2.6 to 16.9 ps optimistic on 40 of them (6 within 2 ps), **miss** | final 46 of 46, global route 6 of 46, **miss** |
+| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 25.14 mW (9.3% below), pass | 24.40 mW, pass |
+| sign-off `power_mw` (with the macros) | at most 60.16 mW | 61.55 mW | 58.95 mW, pass (`goals`) | 58.21 mW, pass |
+| standard-cell area | at most 11,624.09 um² (3% below 11,983.6) | 11,983.6 um² | 11,775.3 um² (1.74% below), **miss** | 11,587.6 um² (3.30% below), pass |
+| hold buffers | at most 2,343 | 4,689 | 1,339, pass | 1,402, pass |
+| setup at SS, hold at FF (sign-off) | at least 0 | +21.2 ps, +0.001 ps | +1.7 ps, +0.45 ps, pass | +10.0 ps, +1.4 ps, pass |
+| every check that release 1.3 passes | pass | pass | pass (SIGNOFF PASS with `--release`, own checks as above) | SIGNOFF PASS (r37), same own checks |
+| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final stage within 0.3 ps on 46 of 46 endpoints; global route 2.6 to 16.9 ps optimistic on 40 of them (6 within 2 ps), **miss** | final 46 of 46, global route 2 of 46, **miss** |
 
 By class (standard cells; the whole table by class is in the power and IR report):
 
@@ -132,14 +136,15 @@ release 1.3 (run r20): the SRAM check margin, made as an ECO. Closed in release 
 margin in the constraints, the input-hold view at the final stage, DRT-1231, and the
 standard-cell power, hold-buffer and power-goal targets.
 
-Closed on the branch since release 1.4: the standard-cell area target. The own check's
-bound is now the target as filed (11,624.09 um²), and trial r28's layout, which the
-branch's flow rebuilds exactly (r35), meets it at 11,624.0 um². It is not released yet.
+Closed on the branch since release 1.4: the standard-cell area target, with the own
+check's bound at the target as filed (11,624.09 um²). Trial r28's layout, which the
+branch's flow rebuilt exactly (r35), met it at 11,624.0 um², and the layout with the
+reset mends meets it at 11,587.6 um² (r37). Neither is released yet.
 
 Left open on the base:
-- the flow's hold view at global route reads up to 12.7 ps more optimistic than sign-off
-  at FF (6 of its 46 worst endpoints within 2 ps on r35); the final stage agrees within
-  0.8 ps, and the 9 ps margin at global route and the hold ECO stage cover the difference
+- the flow's hold view at global route reads up to 17.0 ps more optimistic than sign-off
+  at FF (2 of its 46 worst endpoints within 2 ps on r37); the final stage agrees within
+  1.3 ps on all 46, and the 9 ps margin at global route and the hold ECO stage cover the difference
   (`make hold-view` fails on it). Run r33 compared the estimate with the extraction net by
   net: the estimate's capacitance on short nets (about twice their routed length) and on
   some long M5 nets slows the data-path cells, resistance plays almost no part, and the
@@ -157,10 +162,16 @@ Left open on the base:
   not proved on the RTL: pdr gave no answer in 30 minutes.
 - the instance count, well above the plan's 50,000 at the smallest allowed `PRIMS`
   (the plan's flop estimate was low; nothing was cut or padded, see r01).
-- five mutants survive in sign-off's drawing (29 of 30 caught, 16 of 20 in control
-  logic, above the bars). None changes a port: two are caught by the root-gate bench in
-  `make check-cases`, which sign-off does not run, and three are proved at the ports of
-  their unit, two of them under input rules taken from the specification (r16).
+- four control mutants survive in sign-off's drawing of the mended RTL (30 of 30
+  caught, 16 of 20 in control logic, above the bars): `u_id_store.partial` twice,
+  `u_record.busy` and `u_axi_manager.manager_busy`. None changes a port (r16 proved
+  survivors of this kind at the ports of their unit).
+- the reset controller's unit bench fails one episode with seed 24 at 1:1
+  (`SEED=21 make reset-overlap`), on the controller before the mends too: a gpu reset
+  in UP before its 7-cycle hold, then a fabric reset, leaves the gpu side in reset
+  through ABORT, and its own handshake then drains and stops the fabric side once more
+  with both inputs high. Neither domain leaves reset early (r36, specification, Reset
+  handshake).
 
 ### Derivative `otley_vsr_2k`
 
@@ -209,7 +220,7 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, both levels side by side: generated cases up to date; for each level lock, design, bench, coverage and mutants under `signoff`; for the base the flow through placement with its constraint, macro, supply and floorplan checks and `signoff run --early` on the placed database; for the derivative the resolve-unit slot-hold bench, synthesis and `signoff run --early` on its netlist (19 min 33 s from a fresh clone of ba09279 with an empty HOME, beside a 7-thread flow run) |
+| `make ci` | the test command, both levels side by side: generated cases up to date and the reset controller's unit bench; for each level lock, design, bench, coverage and mutants under `signoff`; for the base the flow through placement with its constraint, macro, supply and floorplan checks and `signoff run --early` on the placed database; for the derivative the resolve-unit slot-hold bench, synthesis and `signoff run --early` on its netlist (19 min 33 s from a fresh clone of ba09279 with an empty HOME, beside a 7-thread flow run) |
 | `make bench` | lock, design and bench only |
 | `LEVEL=otley_vsr_2k` | with any target below, the derivative instead of the base (its flow in `build/flow_2k`) |
 | `make macro-views` | the SRAM timing views that sign-off reads, without their power groups, in `build/views/macros` |
@@ -217,13 +228,14 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 | `make ir-place` | static IR drop of the placed trial with the macros at the specification's power and the standard cells at the base's full-load density, before the straps are fixed |
 | `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, threshold recovery and the hold ECO on the routed database, then the final database, netlist, SPEF and GDS |
 | `make signoff` | both levels side by side (8 and 7 threads), each its layout to GDS, its whole sign-off run (recorded in `runs/signoff.csv`), the own checks and the hand-off set, with each level's output in `build/signoff_LEVEL.log`; outside CI, and it exits non-zero while an own check fails |
-| `make signoff-otley_vsr`, `make signoff-otley_vsr_2k` | the same for one level (the base's took 2 h 40 min at 8 threads beside the derivative's flow, r35) |
+| `make signoff-otley_vsr`, `make signoff-otley_vsr_2k` | the same for one level (the base's took 4 h 7 min at 8 threads beside the derivative's flow: layout 2 h 20 min, sign-off run 29 min, own checks about an hour, hand-off and read-back about 15 min, r37) |
 | `make handoff` | GDS, LEF, Liberty models of both modes at three corners (a `-max` and a `-min` file each), netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and sign-off's power and IR reports, gathered in `build/handoff/LEVEL` |
 | `make handoff-check` | reads the hand-off set back and fails beyond 2 ps of model optimism or 1 ps of constraint difference at any port, mode and corner; also the abstract against the layout, the GDS, netlist, scan description and reports |
 | `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, standard-cell power, area and hold buffers by class against release 1.4's targets, idle SRAM enables, SLVT share and port-register skew, IR maps, and the flow's hold view at global route and at the final stage against sign-off's |
 | `make ir` | static IR drop of the routed layout with the workload's activity (after `make power-runs` and `make macro-views`), failing above 2.4% at full load |
 | `make resolve-hold` | back-to-back tiles through resolve at 2,048 against the slot hold bound (in CI) |
-| `make base-equivalence` | the base's synthesized netlist against release 1.4's, rebuilt from 0df99e1 where it is absent |
+| `make reset-overlap` | the reset controller alone under 2,000 random resets at each of four clock pairs (in CI; `SEED` picks the seeds, `RESET_CTRL` another copy of the controller) |
+| `make base-equivalence` | the base's synthesized netlist against release 1.4's, rebuilt from 0df99e1 where it is absent; it held the derivative's changes to the base (r31), and it fails since the reset mends of 49014f1 change the base's netlist |
 | `make root-gate-proof` | the proofs of review row G5 (outside CI, about 20 minutes) |
 | `make model` | the two Murphi models (outside CI) |
 | `make picture PICTURE_STAGE=final PICTURE_DB=build/flow/final.odb` | the picture above |
