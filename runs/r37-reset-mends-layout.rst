@@ -24,6 +24,12 @@ work for the hold ECO stage::
     final: fabric_clk, setup slow WNS 26.3 ps TNS 0.0 ps (0), hold slow WNS 33.6 ps TNS 0.0 ps (0), hold fast WNS 7.4 ps TNS 0.0 ps (0)
     SIGNOFF PASS otley_vsr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``make base-equivalence`` on this synthesized netlist fails, as it must now that the
+reset controller has a flop more than release 1.4's::
+
+    base_equivalence: the text differs; cells 72167 against 72681
+    base_equivalence: FAIL no miter, the netlists may differ in ports or in flop, clock-gate or macro instances (see build/equivalence/miter.log)
+
 The sign-off run took 29 minutes and the own checks about an hour (the scan shift
 simulation 25 minutes). ``lock`` ran against the locked files beside the clone and
 passed.

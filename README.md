@@ -23,7 +23,7 @@ M9 straps. Signal wires are not drawn. It is drawn by
 
 ## Status
 
-**Base `otley_vsr`: signed off on the branch, not released.** The last release is 1.4,
+**Base `otley_vsr`: SIGNOFF PASS on the branch (r37), not released.** The last release is 1.4,
 commit 0df99e1, signed off by run r27 (`make signoff` of a clean checkout, then a
 `--release` run with an empty pending list). The releases and their runs are listed in
 [runs/releases.rst](runs/releases.rst); each release builds from its own commit.
@@ -53,9 +53,9 @@ both levels signed off from one commit.
 **Derivative `otley_vsr_2k`: not signed off.** Its function is complete at 2,048
 primitives: bench, coverage and mutants at the bars, the resolve-unit slot-hold bench,
 and review rows D1 to D5 (runs r30, r34). Its layout with the reset mends, from the same
-clone (r37), met setup and hold after global route with no overflow (+1.7 ps at SS, +9.0 ps at FF)
-and was in detailed routing when these figures were written.
-Its sign-off run, own checks and hand-off set are open, and its RTL freeze and outline
+clone (r37), met setup and hold after global route with no overflow (+1.7 ps at SS,
++9.0 ps at FF) and had not finished detailed routing when these figures were written. Its
+sign-off run, own checks and hand-off set are open, and its RTL freeze and outline
 goal are not yet declared. `signoff/pending` lists them and the base's global-route hold
 view.
 
