@@ -297,13 +297,13 @@ first global route. Area is the placed design area including the 14 macros.
      - 16,213
    * - :doc:`r37-reset-mends-layout` (``otley_vsr_2k``)
      - 49014f1 (the reset mends)
-     - clean clone of 49014f1: ``make signoff``, through global route
+     - clean clone of 49014f1: ``make signoff``, through detailed routing
      - 125,773 nets at global route
-     - +1.7 / 0 at global route
+     - -28.9 / -197.1 after detailed routing (+1.7 / 0 at global route)
      - +43.0 / 0 at global route
-     - +9.0 ps at FF at global route
+     - -10.4 ps at FF (26 endpoints) after detailed routing
      - 0
-     - n/a
+     - 0 (router)
      - n/a
 
 Other records:

@@ -141,5 +141,22 @@ both levels:
      - 81 min
      - 17 min
    * - detailed route
-     - running when this record was written
+     - 1 h 41 min (peak 23.0 GB)
      - 51 min
+
+Detailed routing ended clean, and the recovery stage then timed the routed layout with
+its extraction::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 09:10:11, elapsed time = 01:24:25, memory = 19338.62 (MB), peak = 23026.07 (MB)
+    recover: before setup slow WNS -28.9 ps TNS -197.1 ps (23)
+    recover: before hold slow WNS -7.4 ps TNS -7.4 ps (1)
+    recover: before hold fast WNS -10.4 ps TNS -51.9 ps (26)
+    recover: before slew over 320 ps: 1 pins, capacitance over the limit: 0 pins
+
+The routed derivative is therefore 28.9 ps short of setup on 23 gpu_clk endpoints and
+10.4 ps short of hold at FF on 26, where the base came out of routing with setup met
+(+18.4 ps before its recovery). The recovery, hold ECO and final stages, the sign-off
+run, own checks and hand-off had not run when this record was written, so the
+derivative's closure is open: its setup misses are the first work, read from its paths
+before any further run.

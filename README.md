@@ -54,8 +54,9 @@ both levels signed off from one commit.
 primitives: bench, coverage and mutants at the bars, the resolve-unit slot-hold bench,
 and review rows D1 to D5 (runs r30, r34). Its layout with the reset mends, from the same
 clone (r37), met setup and hold after global route with no overflow (+1.7 ps at SS,
-+9.0 ps at FF) and had not finished detailed routing when these figures were written. Its
-sign-off run, own checks and hand-off set are open, and its RTL freeze and outline
++9.0 ps at FF) and routed clean, but its routed timing is 28.9 ps short of setup on 23
+gpu_clk endpoints and 10.4 ps short of hold at FF on 26 before its recovery and hold ECO
+stages, which had not run when these figures were written. Its sign-off run, own checks and hand-off set are open, and its RTL freeze and outline
 goal are not yet declared. `signoff/pending` lists them and the base's global-route hold
 view.
 
@@ -175,35 +176,36 @@ Left open on the base:
 
 ### Derivative `otley_vsr_2k`
 
-Figures from run r34 (commit 4ce8aa6) unless another run is named. Targets that need the
-routed layout have no figure yet.
+Figures from run r37 (the layout of commit 49014f1, with the reset mends, not finished)
+unless another run is named. Targets that need the signed-off layout have no figure yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench, tiles from the restated bound) | bench, 4ce8aa6 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench, tiles from the restated bound) | bench, 1b7bba7 |
 | slot hold at 2,048 | 167 + max(R, ⌈0.344·V⌉) cycles, R in groups of four IDs | no tile at the bound stalls in 7 cases; the tightest needs 157 | `make resolve-hold` |
 | acceptance to masked write | at most 7 cycles | 6 cycles, as the base (same record pipeline) | bench |
-| size | about 118,000 synthesized cells (plan); sign-off's limit 236,000 | 125,944 at first synthesis (r30), 122,356 at 4ce8aa6; the plan is corrected to about 126,000 | synthesis |
-| placed timing at SS, scan flops, clock gates, OCV, uncertainty | within 5% of the period before any route | gpu_clk +7.3 ps, fabric_clk +90.2 ps | placement, r34 |
-| outline | 3:2 at 52% of its netlist after the scan swap | core 272.16 x 181.44 um, die 274.32 x 183.60 um (50,365 um²), 52.1%; not yet frozen | floorplan, r34 |
+| size | about 118,000 synthesized cells (plan); sign-off's limit 236,000 | 125,944 at first synthesis (r30), 122,356 at 4ce8aa6; the plan is corrected to about 126,000 | synthesis, r30, r34 |
+| placed timing at SS, scan flops, clock gates, OCV, uncertainty | within 5% of the period before any route | gpu_clk +19.2 ps, fabric_clk +62.1 ps | placement, r37 |
+| outline | 3:2 at 52% of its netlist after the scan swap | core 272.16 x 181.44 um, die 274.32 x 183.60 um (50,365 um²); not yet frozen | floorplan, r34, r37 |
 | static IR drop before the straps are fixed | 2.4% at full load | 1.11% VDD, 1.10% VSS at an estimated 69.87 mW (estimate) | `make ir-place`, r30 |
 | scan chains | 8, none across a domain | 6 gpu_clk chains of 2,967 to 2,981 flops, 2 fabric_clk of 1,376 and 1,378 (stitched; shift not yet simulated) | stitch stage, r34 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off `coverage`, 4ce8aa6 |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 | sign-off `mutants`, 4ce8aa6 |
-| setup, hold, shift, skew, slew, SLVT, power ratios, SRAM enables, routed IR, DRC, LVS, equivalence, four-state, hand-off | as the base | not yet measured: the first full pass has not reached GDS | |
+| coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off `coverage`, 1b7bba7 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 | sign-off `mutants`, 1b7bba7 |
+| setup and hold after detailed routing, before recovery and the hold ECO | as the base | setup 28.9 ps short on 23 gpu_clk endpoints, hold 10.4 ps short at FF on 26; 0 router violations | flow, r37 |
+| shift, skew, slew, SLVT, power ratios, SRAM enables, routed IR, DRC, LVS, equivalence, four-state, hand-off | as the base | not yet measured: the layout has not reached GDS | |
 
-Left open on the derivative: the rest of its first full pass (its repair stage after
-the clock tree ran for over an hour, where the base's takes 16 minutes; a stack sample
-found it in a parasitic estimate of the whole design, which the stage repeats after each
-step of its port-register and clock-gate moves), its whole sign-off run and own checks, its hand-off set
-and read-back, its RTL freeze and the `die_area_um2` goal, its floorplan check in CI, and
-a clean-checkout release of both levels from one commit. Four control mutants survive at
+Left open on the derivative: its routed setup and hold misses, then GDS, its whole
+sign-off run and own checks, its hand-off set and read-back, its RTL freeze and the
+`die_area_um2` goal, its floorplan check in CI, and a clean-checkout release of both
+levels from one commit. Its global-route repair took 81 minutes in r37 (23 in r34), and
+its repair stage after the clock tree 39 minutes (68 in r34, where a stack sample found
+it in a parasitic estimate of the whole design that the stage repeats after each step). Four control mutants survive at
 both levels (`u_id_store.partial` twice, `u_record.busy`, `u_axi_manager.manager_busy`);
 none changes a port, and all four are above the bars. Memory is a limit of running the
 levels side by side: the derivative's detailed router held 15.9 GB when the kernel ended
 it beside a CI run whose derivative mutant step held two Yosys processes of about 13.8 GB
-each (r34), and `make signoff` of both levels has not yet been run to see whether its
-peaks meet.
+each (r34). `make signoff` of both levels side by side fitted in r37 (the derivative's
+router peaked at 23.0 GB beside the base's own checks and hand-off), with no CI run on the machine.
 
 Each level is one flat block, so flat timing across a hierarchy does not arise. The
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
