@@ -1992,7 +1992,16 @@ budgets count from the same register.
 After detailed routing, wire pieces that the router split on a pin at a routing tile's
 edge are joined (``flow/pin_access.tcl``), since a later router session on the routed
 database would stop there with DRT-1231 (run r23). The recovery stage
-(``flow/recover.tcl``) then reads the routed database with its own extraction and swaps
+(``flow/recover.tcl``) then reads the routed database with its own extraction. Every
+endpoint under 5 ps of setup at SS is first mended by faster flavours of the same
+footprint (RVT to LVT, LVT to SLVT, ``flow/setup_swap.tcl``): on its worst path, launch
+and capture registers included and clock-network cells left out, the one swap that gains
+the endpoint most is kept, as long as hold through the cell stays at or above the smaller
+of its value before and 6 ps at both corners, until the endpoint reaches 5 ps or no swap
+gains. A swap also changes the input capacitance that its drivers see, so the step fails
+only where an endpoint ends more than 1 ps under the smaller of its value before and 5 ps
+of setup, or of its value before and 6 ps of hold. Without an endpoint
+under 5 ps it changes nothing. It then swaps
 SLVT and LVT cells off the clock network to RVT where setup at SS keeps 10 ps, hold at SS
 and FF keeps the flow's 6 ps and slew stays 20% under its limit. The swaps go in batches
 by slack, loosest first. An endpoint already under a bound may lose at most 0.05 ps: a

@@ -59,6 +59,11 @@ proc timing_summary {label} {
 }
 timing_summary before
 
+# setup misses first, by faster flavours on their paths; the recovery below
+# then keeps what this leaves
+source flow/setup_swap.tcl
+timing_summary "after setup swaps"
+
 # candidates: LVT and SLVT cells off the clock network, without tie cells
 set db [ord::get_db]
 set candidates [dict create]
