@@ -2012,6 +2012,14 @@ footprint and the pin shapes, so no wire moves and the extraction stays exact. D
 is left out, since it would need the changed cells' nets routed again for at most
 0.115 mW.
 
+The hold ECO stage (``flow/hold_eco.tcl``) follows on the recovered database: each hold
+endpoint under 0 is mended to 1 ps by slower flavours of the buffers in front of it and,
+where those are not enough, by a ``BUFx2`` beside it; each load of a tie cell over
+Liberty's 320 ps slew gets a tie of its own beside it. Only the nets that these edits
+change are routed again, in a session of their own, and the extraction that follows fails
+on any hold endpoint under 0, any changed cell with setup under 0 or any pin over the slew
+limit.
+
 ECO
 ---
 

@@ -1,8 +1,9 @@
 # Hold misses left after routing are mended on the routed database, first by
 # threshold swaps in front of the pin and then, where those are not enough, by
-# a buffer beside it. Only the nets that the buffers change lose their wires,
-# and flow/hold_eco_route.tcl routes them in a session of its own. Without a
-# miss the input is copied through unchanged.
+# a buffer beside it. A tie cell whose net breaks the slew limit at a load
+# gets a tie of its own beside that load. Only the nets that these edits
+# change lose their wires, and flow/hold_eco_route.tcl routes them in a
+# session of its own. Without a miss the input is copied through unchanged.
 set start [clock seconds]
 file delete $::env(BUILD_DIR)/hold_eco.odb $::env(BUILD_DIR)/hold_eco_placed.odb $::env(BUILD_DIR)/hold_eco_cells.txt
 read_db $::env(BUILD_DIR)/recover.odb
@@ -95,7 +96,35 @@ foreach name [lsort [dict keys $misses]] {
   puts $report [format "target %s: %.2f ps" $name [pin_slack [dict get $misses $name]]]
 }
 puts "hold_eco: [llength $targets] endpoints below [format %.2f $limit] ps"
-if {[llength $targets] == 0} {
+
+# Loads of tie cells over Liberty's 320 ps slew at either corner. A tie has
+# no drive to speak of, and one placed far from its load broke the limit on
+# the derivative's axi_awlen[7] port buffer (357 ps after routing, r38).
+set slew_limit 320.0
+set tie_loads {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach output [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+    if {[sta::pin_direction $output] ne "output" || [$output net] eq "NULL"} {
+      continue
+    }
+    foreach pin [sta::net_pins [$output net]] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} {
+        continue
+      }
+      set slew [sta::pin_property $pin slew_max]
+      if {$slew > $slew_limit} {
+        lappend tie_loads [list [sta::sta_to_db_pin $pin] [sta::sta_to_db_pin $output]]
+        puts $report [format "tie load %s: %.1f ps slew from %s" [get_full_name $pin] $slew [$inst getName]]
+      }
+    }
+  }
+}
+puts "hold_eco: [llength $tie_loads] tie cell loads over [format %.0f $slew_limit] ps of slew"
+
+if {[llength $targets] == 0 && [llength $tie_loads] == 0} {
   puts $report "no endpoint misses; recover.odb copied unchanged"
   close $report
   set input [open $::env(BUILD_DIR)/recover.odb rb]
@@ -241,7 +270,7 @@ proc check_result {stage} {
   }
 }
 
-if {[llength $remaining] == 0} {
+if {[llength $remaining] == 0 && [llength $tie_loads] == 0} {
   check_result swaps
   check_placement -verbose
   write_db $::env(BUILD_DIR)/hold_eco.odb
@@ -295,6 +324,51 @@ foreach pin $remaining {
   lappend reroute [$original getName] [[$term getNet] getName]
 }
 
+# A tie of its own beside each tie load over the slew limit; a tie left
+# without a load goes, with its net.
+set tie_count 0
+set old_ties {}
+foreach entry $tie_loads {
+  lassign $entry load driver
+  incr tie_count
+  set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "hold_eco_tie_$tie_count"]
+  set net [odb::dbNet_create $block "hold_eco_tie_net_$tie_count"]
+  $tie setLocation {*}[[$load getInst] getLocation]
+  $tie setPlacementStatus PLACED
+  $load disconnect
+  $load connect $net
+  [$tie findITerm [[$driver getMTerm] getName]] connect $net
+  lappend buffers $tie
+  lappend reroute [$net getName]
+  lappend old_ties [$driver getInst]
+  dict set changed [$tie getName] 1
+}
+foreach old [lsort -unique $old_ties] {
+  set loads 0
+  set old_net NULL
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set old_net [$iterm getNet]
+      foreach other [$old_net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+  }
+  if {$loads == 0} {
+    puts $report "removed [$old getName], left without a load"
+    set reroute [lsearch -all -inline -not -exact $reroute [$old_net getName]]
+    odb::dbInst_destroy $old
+    if {$old_net ne "NULL"} {
+      odb::dbNet_destroy $old_net
+    }
+  } else {
+    lappend reroute [$old_net getName]
+  }
+}
+puts "hold_eco: $tie_count tie cells placed beside their loads"
+
 # Fillers under and beside each new buffer make room, 3 um either side in its
 # row and the rows above and below. Every other cell is locked in place.
 set halo [expr {round(3.0 * $dbu)}]
@@ -317,7 +391,7 @@ foreach buffer $buffers {
     }
   }
 }
-puts "hold_eco: $freed fillers removed beside [llength $buffers] buffers"
+puts "hold_eco: $freed fillers removed beside [llength $buffers] buffers and ties"
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {

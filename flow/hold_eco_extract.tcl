@@ -59,8 +59,15 @@ foreach name $cells {
   }
   puts $line
 }
-if {$worse} {
-  error "hold_eco_extract: $worse hold endpoints or changed cells below 0"
+# no pin over Liberty's slew limit at either corner: the edit session mends
+# tie loads over it, and buffers it adds must not break it
+set slew_misses [sta::max_slew_violation_count]
+if {$slew_misses} {
+  puts "hold_eco_extract: $slew_misses pins over the slew limit"
+  report_check_types -max_slew -violators
 }
-puts [format "hold_eco_extract: %d changed cells and every hold endpoint at or above 0, %d s" \
+if {$worse || $slew_misses} {
+  error "hold_eco_extract: $worse hold endpoints or changed cells below 0, $slew_misses pins over the slew limit"
+}
+puts [format "hold_eco_extract: %d changed cells, every hold endpoint at or above 0 and no slew over the limit, %d s" \
   [llength $cells] [expr {[clock seconds] - $start}]]
