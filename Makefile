@@ -286,8 +286,12 @@ own-checks:
 	done; \
 	exit $$status
 
+# The shift simulation's time limit: the base's took 25 minutes (r37); the
+# derivative's, with 1.6 times the cells and longer chains, ran past 30 (r38).
+SCAN_SHIFT_TIMEOUT_otley_vsr = 1800
+SCAN_SHIFT_TIMEOUT_otley_vsr_2k = 5400
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --top $(LEVEL) $(FINAL_NETLIST) $(FLOW_BUILD)/scan_chains.txt $(OWN_BUILD)/scan_shift
+	$(PYTHON) scripts/scan_shift.py --top $(LEVEL) --timeout $(SCAN_SHIFT_TIMEOUT_$(LEVEL)) $(FINAL_NETLIST) $(FLOW_BUILD)/scan_chains.txt $(OWN_BUILD)/scan_shift
 
 four-state:
 	$(PYTHON) scripts/four_state.py --top $(LEVEL) $(FINAL_NETLIST) $(OWN_BUILD)/four_state
