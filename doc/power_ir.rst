@@ -370,13 +370,53 @@ the macro power that the script sets.
 Derivative otley_vsr_2k
 -----------------------
 
-The derivative has no routed layout yet, so its power, its idle and replay-only shares
-and its routed IR drop are not measured. Its grid and bump rule are the base's, and the
-only IR figure is the estimate on its placed trial before the strap widths were fixed
-(``make ir-place LEVEL=otley_vsr_2k``, run r30): the macros at the specification's
-33.60 mW (2.5 mW for each of the 12 1R1W macros, 1.8 mW for each ``fakeram7_256x256``)
-and the standard cells at the density that the base's routed layout drew at full load,
-0.002135 mW per um² of cell area (36.27 mW).
+The derivative's routed layout of run r38 (the layout of 49014f1 with the recovery and
+hold ECO stages of b15606a; sign-off fails on its port-register skew at FF, so it is not
+signed off) reads, with the same benches, macros and supplies as the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells
+     - share of full load
+     - limit
+     - macros
+     - clock network
+   * - full load (``test=workload``)
+     - 26.36 mW
+     - 100%
+     -
+     - 33.75 mW
+     - 7.20 mW
+   * - replay only (``test=replay``)
+     - 10.07 mW
+     - 38.2%
+     - 45%
+     - 33.60 mW
+     - 3.57 mW
+   * - idle (``test=idle``)
+     - 1.71 mW
+     - 6.5%
+     - 15%
+     - 33.60 mW
+     - 0.90 mW
+
+Sign-off's ``power_mw`` at full load is 60.11 mW. No SRAM enable toggles in the idle run
+(28 enable pins of the 14 macros). Its static drop at that load is 1.73% on VDD (12.1 mV)
+and 1.52% on VSS (10.6 mV), against the limits' 2.4%, and ``scripts/ir_map.py`` reads
+2.16% and 1.90% at 1.25 times full load, against 3%, with the worst points under the
+north band's clock macro buffers:
+
+.. image:: figures/2k/ir_vdd.png
+
+.. image:: figures/2k/ir_vss.png
+
+Before the routed layout, the only IR figure was the estimate on its placed trial before
+the strap widths were fixed (``make ir-place LEVEL=otley_vsr_2k``, run r30): the macros at
+the specification's 33.60 mW (2.5 mW for each of the 12 1R1W macros, 1.8 mW for each
+``fakeram7_256x256``) and the standard cells at the density that the base's routed layout
+drew at full load, 0.002135 mW per um² of cell area (36.27 mW).
 
 .. list-table::
    :header-rows: 1

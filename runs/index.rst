@@ -305,6 +305,28 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0 (router)
      - n/a
+   * - :doc:`r38-derivative-closure` (``otley_vsr_2k``)
+     - 49014f1 (the reset mends); recovery and hold ECO of b15606a
+     - r37's build from detailed routing: setup swaps, tie and hold ECO, ``make
+       signoff-otley_vsr_2k``, SIGNOFF FAIL (port-register skew at FF only)
+     - 125,754 standard cells
+     - +5.4 / 0 (sign-off)
+     - met (sign-off)
+     - +0.01 ps at FF, 1,476 hold buffers
+     - 0
+     - 0
+     - 50,365 (die)
+   * - :doc:`r38-derivative-closure` (``otley_vsr``)
+     - 49014f1 (the reset mends); flow of 48be9ec
+     - r37's clone at 48be9ec: ``make signoff-otley_vsr``, SIGNOFF PASS; the same database
+       at b15606a
+     - 76,108 standard cells
+     - +10.0 / 0 (sign-off)
+     - met (sign-off)
+     - +1.4 ps at FF, 1,402 hold buffers
+     - 0
+     - 0
+     - 16,213
 
 Other records:
 

@@ -23,7 +23,7 @@ M9 straps. Signal wires are not drawn. It is drawn by
 
 ## Status
 
-**Base `otley_vsr`: SIGNOFF PASS on the branch (r37), not released.** The last release is 1.4,
+**Base `otley_vsr`: SIGNOFF PASS on the branch (r37, r38), not released.** The last release is 1.4,
 commit 0df99e1, signed off by run r27 (`make signoff` of a clean checkout, then a
 `--release` run with an empty pending list). The releases and their runs are listed in
 [runs/releases.rst](runs/releases.rst); each release builds from its own commit.
@@ -47,18 +47,30 @@ The mends change the base's netlist, so the base was laid out anew from a fresh 
     SIGNOFF PASS otley_vsr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every own check passes but the global-route hold view, listed below, and the hand-off
-set was written and read back (r37). This layout is not yet released: a release needs
-both levels signed off from one commit.
+set was written and read back (r37). Run r38 ran `make signoff-otley_vsr` again at
+48be9ec, whose recovery stage first mends routed setup misses (none on the base): the
+same databases and figures, SIGNOFF PASS, the same own checks and hand-off. At b15606a
+and later the flow rebuilds the same final database (same MD5 sum, r38). This layout is
+not yet released: a release needs both levels signed off from one commit.
 
-**Derivative `otley_vsr_2k`: not signed off.** Its function is complete at 2,048
-primitives: bench, coverage and mutants at the bars, the resolve-unit slot-hold bench,
-and review rows D1 to D5 (runs r30, r34). Its layout with the reset mends, from the same
-clone (r37), met setup and hold after global route with no overflow (+1.7 ps at SS,
-+9.0 ps at FF) and routed clean, but its routed timing is 28.9 ps short of setup on 23
-gpu_clk endpoints and 10.4 ps short of hold at FF on 26 before its recovery and hold ECO
-stages, which had not run when these figures were written. Its sign-off run, own checks and hand-off set are open, and its RTL freeze and outline
-goal are not yet declared. `signoff/pending` lists them and the base's global-route hold
-view.
+**Derivative `otley_vsr_2k`: not signed off; sign-off fails on one item.** Its function
+is complete at 2,048 primitives: bench, coverage and mutants at the bars, the
+resolve-unit slot-hold bench, and review rows D1 to D5 (runs r30, r34). Its layout with
+the reset mends (r37) routed clean but came out 28.9 ps short of setup, 10.4 ps short of
+hold at FF and with one pin over the slew limit. Run r38 mended those after routing (a
+setup step of faster flavours in the recovery stage, 48be9ec; a tie of its own for a far
+tie load in the hold ECO, b15606a) and ran `make signoff-otley_vsr_2k` at b15606a:
+
+    SIGNOFF FAIL otley_vsr_2k (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failing item is the gpu_clk port-register skew at FF, 46.0 ps against 45.45 ps
+(5% of the period): two ingress registers on the rasterizer inputs are clocked 46.0 ps
+after the clock's mean. Setup (+5.4 ps at SS), hold (+0.01 ps at FF), slew, IR drop, DRC,
+LVS, equivalence and the power shares pass. Its own checks pass but the port-register
+skew (the same figure) and the global-route hold view; the scan shift passed once its
+limit was raised to 90 minutes for the derivative (9117241), having run past the 30 that
+serve the base. Its hand-off set is in the table below. Its RTL freeze and outline goal are not yet declared. `signoff/pending` lists the
+skew, the base's and the derivative's global-route hold view.
 
 ### Base `otley_vsr`
 
@@ -176,36 +188,66 @@ Left open on the base:
 
 ### Derivative `otley_vsr_2k`
 
-Figures from run r37 (the layout of commit 49014f1, with the reset mends, not finished)
-unless another run is named. Targets that need the signed-off layout have no figure yet.
+Figures from run r38 (the layout of commit 49014f1 with the recovery and hold ECO stages
+of b15606a, not signed off) unless another run is named.
+
+![routed derivative, PRIMS = 2,048, units in colour, bumps named by rail](doc/figures/2k/final.jpg)
+
+The routed derivative of run r38, its cells coloured by unit as in the GUI's highlight
+colours (the bitmap green, replay with its rank copy yellow, resolve cyan, the record
+pipeline magenta, ingress red, the plane setup blue, the crossing FIFOs dark green, the
+AXI4 manager purple); at this size the GUI draws no other standard cell. Drawn by
+`make picture LEVEL=otley_vsr_2k PICTURE_STAGE=final PICTURE_DB=build/flow_2k/final.odb PICTURE_UNITS=1`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench, tiles from the restated bound) | bench, 1b7bba7 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r38 |
 | slot hold at 2,048 | 167 + max(R, ⌈0.344·V⌉) cycles, R in groups of four IDs | no tile at the bound stalls in 7 cases; the tightest needs 157 | `make resolve-hold` |
 | acceptance to masked write | at most 7 cycles | 6 cycles, as the base (same record pipeline) | bench |
-| size | about 118,000 synthesized cells (plan); sign-off's limit 236,000 | 125,944 at first synthesis (r30), 122,356 at 4ce8aa6; the plan is corrected to about 126,000 | synthesis, r30, r34 |
-| placed timing at SS, scan flops, clock gates, OCV, uncertainty | within 5% of the period before any route | gpu_clk +19.2 ps, fabric_clk +62.1 ps | placement, r37 |
-| outline | 3:2 at 52% of its netlist after the scan swap | core 272.16 x 181.44 um, die 274.32 x 183.60 um (50,365 um²); not yet frozen | floorplan, r34, r37 |
-| static IR drop before the straps are fixed | 2.4% at full load | 1.11% VDD, 1.10% VSS at an estimated 69.87 mW (estimate) | `make ir-place`, r30 |
-| scan chains | 8, none across a domain | 6 gpu_clk chains of 2,967 to 2,981 flops, 2 fabric_clk of 1,376 and 1,378 (stitched; shift not yet simulated) | stitch stage, r34 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off `coverage`, 1b7bba7 |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 | sign-off `mutants`, 1b7bba7 |
-| setup and hold after detailed routing, before recovery and the hold ECO | as the base | setup 28.9 ps short on 23 gpu_clk endpoints, hold 10.4 ps short at FF on 26; 0 router violations | flow, r37 |
-| shift, skew, slew, SLVT, power ratios, SRAM enables, routed IR, DRC, LVS, equivalence, four-state, hand-off | as the base | not yet measured: the layout has not reached GDS | |
+| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +5.4 ps (`u_resolve.slice_select[13]` to `u_resolve.g_queue[0].entry_word[43]`) | sign-off `slack`, r38 |
+| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+48.6 ps in the flow's final stage) | sign-off `slack`, r38 |
+| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +0.01 ps at FF (an ID macro's write data), +3.1 ps at SS | sign-off `slack`, r38 |
+| shift mode (10 ns) | setup and hold met | setup +6.16 ns, hold as above | sign-off `slack`, r38 |
+| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | gpu_clk 34.5 ps at SS, 37.1 ps at TT, **46.0 ps at FF (2 of 249 over, miss)**; fabric_clk 34.3 and 19.0 ps | sign-off `clocks`, `make layout-targets`, r38 |
+| clock slew | at most 60 ps at TT | 52.9 ps | sign-off `clocks`, r38 |
+| signal slew | at most 0.32 ns | 0.302 ns at SS, 0.281 ns at FF | sign-off `electrical`, r38 |
+| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r38 |
+| outline | 3:2 at 52% of its netlist after the scan swap | core 272.16 x 181.44 um, die 274.32 x 183.60 um (50,365 um²); not yet frozen | sign-off `goals` figures, r38 |
+| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r38 |
+| SLVT share | at most 25% of cells | 5.27% (6,623 of 125,754 standard cells) | `make layout-targets`, r38 |
+| idle standard-cell power | at most 15% of full load | 6.5% (1.71 of 26.36 mW at TT) | sign-off `power` on each run, r38 |
+| replay-only standard-cell power | at most 45% of full load | 38.2% (10.07 mW) | sign-off `power` on each run, r38 |
+| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r38 |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.73% VDD and 1.52% VSS at sign-off's 60.11 mW; 2.16% VDD and 1.90% VSS at 1.25 times | sign-off `ir`, `scripts/ir_map.py`, r38 |
+| size | about 126,000 synthesized cells (plan, corrected); sign-off's limit 236,000 | 122,209 synthesized; 110,730 logic cells, buffers and ties aside (125,754 placed standard cells without fillers) | sign-off `size`, r38 |
+| scan chains | 8, none across a domain | 6 gpu_clk chains of 2,966 to 2,982 flops, 2 fabric_clk of 1,373 and 1,381; all shift clean through the final netlist (6,027 cycles) | `scripts/scan_shift.py`, r38 |
+| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r38 |
+| coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off `coverage`, r38 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 16 of 20 (30 of 30 at 1b7bba7) | sign-off `mutants`, r38 |
+| hand-off models and constraints | as the base | not yet read back: the hand-off of r38 was still being written when this table was | `make handoff-check`, r38 |
 
-Left open on the derivative: its routed setup and hold misses, then GDS, its whole
-sign-off run and own checks, its hand-off set and read-back, its RTL freeze and the
+Left open on the derivative: the gpu_clk port-register skew at FF (0.6 ps over; the
+seven latest are rasterizer-input registers of ingress on one branch, each with a clock
+sink buffer of its own; SLVT on those eight buffers reads 41.8 ps in `make
+layout-targets` on a copy of the final database, but moves their clock 11.7 ps earlier at
+SS, past the 11.2 ps of setup left on `in_body[89]`, so the mend belongs before the
+recovery stage's setup step; trials, r38), then its sign-off run again, its RTL freeze and the
 `die_area_um2` goal, its floorplan check in CI, and a clean-checkout release of both
-levels from one commit. Its global-route repair took 81 minutes in r37 (23 in r34), and
-its repair stage after the clock tree 39 minutes (68 in r34, where a stack sample found
-it in a parasitic estimate of the whole design that the stage repeats after each step). Four control mutants survive at
-both levels (`u_id_store.partial` twice, `u_record.busy`, `u_axi_manager.manager_busy`);
-none changes a port, and all four are above the bars. Memory is a limit of running the
-levels side by side: the derivative's detailed router held 15.9 GB when the kernel ended
-it beside a CI run whose derivative mutant step held two Yosys processes of about 13.8 GB
-each (r34). `make signoff` of both levels side by side fitted in r37 (the derivative's
-router peaked at 23.0 GB beside the base's own checks and hand-off), with no CI run on the machine.
+levels from one commit. The flow's hold view at global route is up to 13.0 ps more
+optimistic than sign-off at FF (2 of 46 within 2 ps; the final stage agrees on 46 of 46,
+r38). Hold at FF is +0.01 ps on the ID macro's write data, where the hold ECO mends only
+endpoints under 0. The sign-off run's mutant step left one survivor that it had caught
+at 1b7bba7: an address bit inverted at the address pin of a single-port ID macro, which
+reads and writes through that one pin, so that the change permutes its rows (reasoned,
+not proved). The step that tries survivors for such differences was ended by the kernel
+for memory (`Out of memory: Killed process ... (yosys.bin)`, 15.0 GB) while the base's
+hand-off sessions shared the machine. Its global-route repair took 81 minutes in r37 (23 in r34). Four
+control mutants survive at both levels (`u_id_store.partial` twice, `u_record.busy`,
+`u_axi_manager.manager_busy`); none changes a port, and all four are above the bars.
+Memory is a limit of running the levels side by side: the derivative's detailed router
+held 15.9 GB when the kernel ended it beside a CI run whose derivative mutant step held
+two Yosys processes of about 13.8 GB each (r34); its hold ECO's router peaked at 23.5 GB
+(r38).
 
 Each level is one flat block, so flat timing across a hierarchy does not arise. The
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
@@ -230,7 +272,7 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 | `make ir-place` | static IR drop of the placed trial with the macros at the specification's power and the standard cells at the base's full-load density, before the straps are fixed |
 | `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, threshold recovery and the hold ECO on the routed database, then the final database, netlist, SPEF and GDS |
 | `make signoff` | both levels side by side (8 and 7 threads), each its layout to GDS, its whole sign-off run (recorded in `runs/signoff.csv`), the own checks and the hand-off set, with each level's output in `build/signoff_LEVEL.log`; outside CI, and it exits non-zero while an own check fails |
-| `make signoff-otley_vsr`, `make signoff-otley_vsr_2k` | the same for one level (the base's took 4 h 7 min at 8 threads beside the derivative's flow: layout 2 h 20 min, sign-off run 29 min, own checks about an hour, hand-off and read-back about 15 min, r37) |
+| `make signoff-otley_vsr`, `make signoff-otley_vsr_2k` | the same for one level (the base's took 4 h 7 min at 8 threads beside the derivative's flow: layout 2 h 20 min, sign-off run 29 min, own checks about an hour, hand-off and read-back about 15 min, r37; the derivative's from detailed routing on, at 7 threads: recovery 25 min, hold ECO 61 min, final stage 8 min, sign-off run 2 h 8 min, scan shift about 40 min, r38) |
 | `make handoff` | GDS, LEF, Liberty models of both modes at three corners (a `-max` and a `-min` file each), netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and sign-off's power and IR reports, gathered in `build/handoff/LEVEL` |
 | `make handoff-check` | reads the hand-off set back and fails beyond 2 ps of model optimism or 1 ps of constraint difference at any port, mode and corner; also the abstract against the layout, the GDS, netlist, scan description and reports |
 | `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, standard-cell power, area and hold buffers by class against release 1.4's targets, idle SRAM enables, SLVT share and port-register skew, IR maps, and the flow's hold view at global route and at the final stage against sign-off's |
