@@ -1250,8 +1250,9 @@ clocks, resets, modes, constraints, port budgets and scan ports of ``otley_vsr``
 everything above holds for it except what this section states. Its GDS cell, LEF macro
 and netlist module are named ``otley_vsr_2k``, and its hand-off files are those of
 `Hand-off views`_ with that name in place of ``otley_vsr``, gathered by ``make handoff
-LEVEL=otley_vsr_2k`` in ``build/handoff/otley_vsr_2k``. The derivative is not signed off
-and its hand-off set has not been written yet.
+LEVEL=otley_vsr_2k`` in ``build/handoff/otley_vsr_2k``. The derivative is not signed off:
+its sign-off fails on the gpu_clk port-register skew at FF (run r38), and its hand-off set
+of that run is a candidate's, not a release's.
 
 Tile records are 8 KB apart at both sizes, so the driver's record spacing does not change
 between the two blocks. The derivative's bitmap in a record is 256 bytes.
@@ -1272,8 +1273,302 @@ The pins keep the base's edges and order: ``rast_``, ``gpu_clk`` and ``gpu_rst_n
 the west edge above the ID macros, ``shd_``, ``sts_`` and ``scan_`` on the east edge
 below the macro band, and the AXI4 channels on the south edge east of the ID macros in
 the order AW, W, B (with ``fabric_clk`` and ``fabric_rst_n``), AR and R. The ID macros
-are 84 um tall, so the west pins take the edge above 87 um. The pin table with
-positions comes from the derivative's hand-off abstract.
+are 84 um tall, so the west pins take the edge above 87 um. The table is printed from
+the derivative's hand-off abstract of run r38 by ``scripts/pin_map.py``, and ``make
+handoff-check LEVEL=otley_vsr_2k`` fails when it no longer matches; positions count as in
+`Pins`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 8 8 10 10
+
+   * - Port
+     - Dir
+     - Edge
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - ``rast_data[127:0]``
+     - input
+     - west
+     - M4
+     - 128
+     - 87.08
+     - 182.51
+   * - ``gpu_rst_n``
+     - input
+     - west
+     - M4
+     - 1
+     - 88.72
+     - 88.72
+   * - ``rast_ready``
+     - output
+     - west
+     - M4
+     - 1
+     - 99.18
+     - 99.18
+   * - ``rast_valid``
+     - input
+     - west
+     - M4
+     - 1
+     - 99.28
+     - 99.28
+   * - ``gpu_clk``
+     - input
+     - west
+     - M4
+     - 1
+     - 99.37
+     - 99.37
+   * - ``axi_awaddr[39:0]``
+     - output
+     - south
+     - M5
+     - 40
+     - 98.12
+     - 102.83
+   * - ``axi_awvalid``
+     - output
+     - south
+     - M5
+     - 1
+     - 98.22
+     - 98.22
+   * - ``axi_awready``
+     - input
+     - south
+     - M5
+     - 1
+     - 98.32
+     - 98.32
+   * - ``axi_awlen[7:0]``
+     - output
+     - south
+     - M5
+     - 8
+     - 98.41
+     - 99.08
+   * - ``axi_wdata[127:0]``
+     - output
+     - south
+     - M5
+     - 128
+     - 127.21
+     - 141.23
+   * - ``axi_wvalid``
+     - output
+     - south
+     - M5
+     - 1
+     - 127.31
+     - 127.31
+   * - ``axi_wstrb[15:0]``
+     - output
+     - south
+     - M5
+     - 16
+     - 127.40
+     - 140.65
+   * - ``axi_wlast``
+     - output
+     - south
+     - M5
+     - 1
+     - 128.56
+     - 128.56
+   * - ``axi_wready``
+     - input
+     - south
+     - M5
+     - 1
+     - 140.27
+     - 140.27
+   * - ``fabric_clk``
+     - input
+     - south
+     - M5
+     - 1
+     - 177.52
+     - 177.52
+   * - ``axi_bresp[1:0]``
+     - input
+     - south
+     - M5
+     - 2
+     - 177.61
+     - 177.80
+   * - ``axi_bvalid``
+     - input
+     - south
+     - M5
+     - 1
+     - 177.71
+     - 177.71
+   * - ``fabric_rst_n``
+     - input
+     - south
+     - M5
+     - 1
+     - 177.90
+     - 177.90
+   * - ``axi_bready``
+     - output
+     - south
+     - M5
+     - 1
+     - 178.00
+     - 178.00
+   * - ``axi_araddr[39:0]``
+     - output
+     - south
+     - M5
+     - 40
+     - 180.49
+     - 185.20
+   * - ``axi_arlen[7:0]``
+     - output
+     - south
+     - M5
+     - 8
+     - 181.36
+     - 184.81
+   * - ``axi_arready``
+     - input
+     - south
+     - M5
+     - 1
+     - 182.51
+     - 182.51
+   * - ``axi_arvalid``
+     - output
+     - south
+     - M5
+     - 1
+     - 182.80
+     - 182.80
+   * - ``axi_rdata[127:0]``
+     - input
+     - south
+     - M5
+     - 128
+     - 205.84
+     - 218.51
+   * - ``axi_rlast``
+     - input
+     - south
+     - M5
+     - 1
+     - 206.51
+     - 206.51
+   * - ``axi_rresp[1:0]``
+     - input
+     - south
+     - M5
+     - 2
+     - 208.62
+     - 212.08
+   * - ``axi_rvalid``
+     - input
+     - south
+     - M5
+     - 1
+     - 209.58
+     - 209.58
+   * - ``axi_rready``
+     - output
+     - south
+     - M5
+     - 1
+     - 215.92
+     - 215.92
+   * - ``scan_in[7:0]``
+     - input
+     - east
+     - M4
+     - 8
+     - 1.16
+     - 1.84
+   * - ``scan_en``
+     - input
+     - east
+     - M4
+     - 1
+     - 86.32
+     - 86.32
+   * - ``shd_data[95:0]``
+     - output
+     - east
+     - M4
+     - 96
+     - 86.41
+     - 97.07
+   * - ``shd_last``
+     - output
+     - east
+     - M4
+     - 1
+     - 86.80
+     - 86.80
+   * - ``shd_abort``
+     - output
+     - east
+     - M4
+     - 1
+     - 91.12
+     - 91.12
+   * - ``scan_out[7:0]``
+     - output
+     - east
+     - M4
+     - 8
+     - 91.21
+     - 96.68
+   * - ``shd_ready``
+     - input
+     - east
+     - M4
+     - 1
+     - 92.08
+     - 92.08
+   * - ``shd_kind``
+     - output
+     - east
+     - M4
+     - 1
+     - 94.38
+     - 94.38
+   * - ``sts_error``
+     - output
+     - east
+     - M4
+     - 1
+     - 94.48
+     - 94.48
+   * - ``shd_valid``
+     - output
+     - east
+     - M4
+     - 1
+     - 94.76
+     - 94.76
+   * - ``scan_mode``
+     - input
+     - east
+     - M4
+     - 1
+     - 96.01
+     - 96.01
+   * - ``sts_idle``
+     - output
+     - east
+     - M4
+     - 1
+     - 96.97
+     - 96.97
 
 Bumps of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1282,10 +1577,163 @@ The bump offset follows the base's rule: a VSS bump with its whole 25 um pad in 
 block's north-east corner, its centre 12.5 um in from the north and east edges. On the
 outline above the array has five columns at x = 61.82 + 50i um and four rows at
 y = 21.10 + 50j um from the block's south-west corner, 20 bumps in all, with VDD where
-i + j is even and VSS where it is odd. Static IR drop on the placed trial of run r30,
-with the macros at the specification's power and the standard cells at the base's
-full-load density, was 1.11% on VDD and 1.10% on VSS at 69.87 mW, an estimate, against
-the 2.4% that sign-off holds at full load.
+i + j is even and VSS where it is odd. On the routed layout of run r38, sign-off reads
+1.73% on VDD and 1.52% on VSS at 60.11 mW, against the 2.4% that it holds at full load
+(the placed trial of run r30 read 1.11% and 1.10% at an estimated 69.87 mW). Each pad must
+cover the supply pins listed below, printed from the same abstract by
+``scripts/pin_map.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 10 10 10 8
+
+   * - Rail
+     - Layer
+     - x from (um)
+     - x to (um)
+     - y from (um)
+     - y to (um)
+     - Straps
+   * - VDD
+     - M9
+     - 53.08
+     - 73.08
+     - 8.60
+     - 33.60
+     - 4
+   * - VSS
+     - M9
+     - 104.08
+     - 124.08
+     - 8.60
+     - 33.60
+     - 4
+   * - VDD
+     - M9
+     - 149.08
+     - 175.08
+     - 8.60
+     - 33.60
+     - 5
+   * - VSS
+     - M9
+     - 200.08
+     - 220.08
+     - 8.60
+     - 33.60
+     - 4
+   * - VDD
+     - M9
+     - 251.08
+     - 271.08
+     - 8.60
+     - 33.60
+     - 4
+   * - VSS
+     - M9
+     - 50.08
+     - 70.08
+     - 58.60
+     - 83.60
+     - 4
+   * - VDD
+     - M9
+     - 101.08
+     - 121.08
+     - 58.60
+     - 83.60
+     - 4
+   * - VSS
+     - M9
+     - 152.08
+     - 172.08
+     - 58.60
+     - 83.60
+     - 4
+   * - VDD
+     - M9
+     - 203.08
+     - 223.08
+     - 58.60
+     - 83.60
+     - 4
+   * - VSS
+     - M9
+     - 254.08
+     - 273.24
+     - 58.60
+     - 83.60
+     - 4
+   * - VDD
+     - M9
+     - 53.08
+     - 73.08
+     - 108.60
+     - 133.60
+     - 4
+   * - VSS
+     - M9
+     - 104.08
+     - 124.08
+     - 108.60
+     - 133.60
+     - 4
+   * - VDD
+     - M9
+     - 149.08
+     - 175.08
+     - 108.60
+     - 133.60
+     - 5
+   * - VSS
+     - M9
+     - 200.08
+     - 220.08
+     - 108.60
+     - 133.60
+     - 4
+   * - VDD
+     - M9
+     - 251.08
+     - 271.08
+     - 108.60
+     - 133.60
+     - 4
+   * - VSS
+     - M9
+     - 50.08
+     - 70.08
+     - 158.60
+     - 178.08
+     - 4
+   * - VDD
+     - M9
+     - 101.08
+     - 121.08
+     - 158.60
+     - 181.08
+     - 4
+   * - VSS
+     - M9
+     - 152.08
+     - 172.08
+     - 158.60
+     - 178.08
+     - 4
+   * - VDD
+     - M9
+     - 203.08
+     - 223.08
+     - 158.60
+     - 181.08
+     - 4
+   * - VSS
+     - M9
+     - 254.08
+     - 273.24
+     - 158.60
+     - 178.08
+     - 4
 
 Macros of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -190,8 +190,17 @@ Results (commit of each named):
        macro's write data); the final stage agrees on 46 of 46 within 0.2 ps
      - b15606a
    * - ``handoff``, ``handoff-check``
-     - still running when this record was first written
-     - 9117241
+     - hand-off written (GDS, LEF, Liberty of both modes at three corners, netlist,
+       SPEF, SDCs, scan description, reports). Read-back: every model within 0.1 ps of
+       the netlist and every hand-off SDC within 0.1 ps of the committed constraints,
+       1,218 port checks for each mode and corner; it failed on the integration notes,
+       whose pin map and supply pad tables were the base's only (``FAIL
+       doc/integration.rst: the pin map table differs from the abstract``). The
+       derivative's tables, printed by ``scripts/pin_map.py`` from its abstract, were added
+       to the notes and the read-back was run again: ``handoff_check: pass (files, reports and
+       pin map)``
+     - 9117241; the second read-back with the integration notes of the commit that
+       lands this record
 
 A second ``power-ratio`` started by hand by mistake emptied the idle run's folder before
 it was stopped; the idle power run was made again (``signoff run --only power`` with

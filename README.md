@@ -75,7 +75,8 @@ skew, the base's and the derivative's global-route hold view.
 ### Base `otley_vsr`
 
 Every figure in the next table is from run r37 (the layout of commit 49014f1, with the
-reset mends) unless another run is named. Release 1.4's own layout (run r26) is compared
+reset mends) unless another run is named; run r38 signed off the same databases at 48be9ec
+with the same figures. Release 1.4's own layout (run r26) is compared
 with it under [Release 1.4 against release 1.3](#release-14-against-release-13).
 
 | target | specification | measured | run |
@@ -224,7 +225,7 @@ AXI4 manager purple); at this size the GUI draws no other standard cell. Drawn b
 | four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r38 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off `coverage`, r38 |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 16 of 20 (30 of 30 at 1b7bba7) | sign-off `mutants`, r38 |
-| hand-off models and constraints | as the base | not yet read back: the hand-off of r38 was still being written when this table was | `make handoff-check`, r38 |
+| hand-off models and constraints | as the base | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner); the read-back first failed on the integration notes, which had no pin or pad table of the derivative; with them it passes | `make handoff-check`, r38 |
 
 Left open on the derivative: the gpu_clk port-register skew at FF (0.6 ps over; the
 seven latest are rasterizer-input registers of ingress on one branch, each with a clock
