@@ -1,5 +1,5 @@
-r38: the derivative's routed misses mended, and both levels signed off with the reset mends
-==========================================================================================
+r38: the derivative's routed misses mended and its first sign-off run; the base signed off again
+================================================================================================
 
 Run r37 laid out both levels from 49014f1, the commit of the reset mends. The base was
 signed off; the derivative routed clean but came out of detailed routing 28.9 ps short
