@@ -493,7 +493,9 @@ resolve aborted by ``fabric_rst_n``. A ``fabric_rst_n`` that aborts neither a re
 a replay does not set it. It stays set until CLEAR_ERROR or a gpu reset. The error of a
 packet transferred in cycle t shows in cycle t+2. A TILE_BEGIN that closes an open tile
 sets it two cycles after the close, which waits while the tile end is held. A B
-response's error shows within 1 ``fabric_clk`` and 7 ``gpu_clk`` cycles of its transfer.
+response's error shows within 2 ``fabric_clk`` and 7 ``gpu_clk`` cycles of its transfer,
+one ``gpu_clk`` cycle later for each earlier B response still waiting in the crossing
+FIFO, which is emptied at one a cycle.
 An aborted replay sets ``sts_error`` before its abort beat is offered, and a resolve
 aborted by ``fabric_rst_n`` sets it one cycle after ``sts_idle`` falls.
 
@@ -505,8 +507,11 @@ for B responses, the command queue is empty, replay has no read outstanding and 
 send, the record pipeline is empty, the ingress input register is empty, neither domain
 is in reset and the gpu side has completed the reset handshake (the fabric domain leaves
 reset up to 4 ``fabric_clk`` cycles later). It is registered, so it follows these
-conditions one cycle late. ``sts_idle`` rises within 1 ``fabric_clk`` and 8 ``gpu_clk``
-cycles of the last transfer at any port once its conditions hold.
+conditions one cycle late. ``sts_idle`` rises within 2 ``fabric_clk`` and 8 ``gpu_clk``
+cycles of the last transfer at any port once its conditions hold, one ``gpu_clk`` cycle
+later for each B response or R beat still waiting in its crossing FIFO. After a replay
+that ends with the abort beat it can rise up to 16 ``gpu_clk`` cycles later, while the R
+beats of its issued reads are dropped.
 
 
 Idle and wake
