@@ -66,7 +66,7 @@ STAGE_INPUTS_stitch = $(FLOW_BUILD)/cts.odb flow/stitch.tcl $(FLOW_SDC)
 STAGE_INPUTS_repair = $(FLOW_BUILD)/stitch.odb flow/repair.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_groute = $(FLOW_BUILD)/repair.odb flow/groute.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_route = $(FLOW_BUILD)/groute.odb flow/route.tcl flow/pin_access.tcl
-STAGE_INPUTS_recover = $(FLOW_BUILD)/route.odb flow/route_spef.tcl flow/recover.tcl flow/setup_swap.tcl $(FLOW_SDC)
+STAGE_INPUTS_recover = $(FLOW_BUILD)/route.odb flow/route_spef.tcl flow/recover.tcl flow/port_skew.tcl flow/setup_swap.tcl $(FLOW_SDC)
 STAGE_INPUTS_hold_eco = $(FLOW_BUILD)/recover.odb flow/hold_eco.tcl flow/hold_eco_route.tcl flow/hold_eco_extract.tcl \
   flow/pin_access.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_INPUTS_final = $(FLOW_BUILD)/hold_eco.odb flow/final.tcl flow/slack.tcl $(FLOW_SDC)

@@ -59,8 +59,11 @@ proc timing_summary {label} {
 }
 timing_summary before
 
-# setup misses first, by faster flavours on their paths; the recovery below
-# then keeps what this leaves
+# port registers too far from the mean first, by flavours of their clock
+# buffers; then setup misses, by faster flavours on their paths; the recovery
+# below then keeps what these leave
+source flow/port_skew.tcl
+timing_summary "after port skew"
 source flow/setup_swap.tcl
 timing_summary "after setup swaps"
 

@@ -225,12 +225,13 @@ proc setup_swap::run {} {
   }
 }
 
+# worst setup slack at SS over every path group
 proc setup_swap::worst_setup {} {
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
-  if {![llength $paths]} {
-    return 0.0
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
   }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  return $worst
 }
 
 setup_swap::run
