@@ -1992,8 +1992,18 @@ budgets count from the same register.
 After detailed routing, wire pieces that the router split on a pin at a routing tile's
 edge are joined (``flow/pin_access.tcl``), since a later router session on the routed
 database would stop there with DRT-1231 (run r23). The recovery stage
-(``flow/recover.tcl``) then reads the routed database with its own extraction. Every
-endpoint under 5 ps of setup at SS is first mended by faster flavours of the same
+(``flow/recover.tcl``) then reads the routed database with its own extraction. Port
+registers more than 80% of the clocks check's limit (5% of the period) from the mean
+clock arrival at SS or FF are first brought in by flavours of their clock buffers
+(``flow/port_skew.tcl``), since the repair stage balances them at SS on placement
+estimates and a wire delays the same at every corner while cells speed up at FF (the
+derivative's ingress registers on one branch were 46 ps late at FF behind 44 ps of wire
+in run r38, 22 ps at SS): in each
+round the lowest untried buffer on each such register's clock path, below its unit's
+clock gate, takes the next faster flavour for a late register or the next slower one for
+an early register, and a round is kept only where the excess over 80% falls and no port
+register gets further from the mean. Every
+endpoint under 5 ps of setup at SS is then mended by faster flavours of the same
 footprint (RVT to LVT, LVT to SLVT, ``flow/setup_swap.tcl``): on its worst path, launch
 and capture registers included and clock-network cells left out, the one swap that gains
 the endpoint most is kept, as long as hold through the cell stays at or above the smaller
