@@ -10,7 +10,7 @@ in the same way before it was built, and its findings are G1 to G7. A reading of
 hand-off set, scripts and records of release 1.1 found H1 to H5, and the SRAM views'
 flat check values gave E1. The plan for the derivative ``otley_vsr_2k`` at 2,048
 primitives was reviewed against its budgets before its work began, and its findings are
-D1 to D5. F1 and F2 are faults of the laid-out block under resets that the bench did not
+D1 to D5. F1 to F3 are faults of the laid-out block under resets that the bench did not
 apply then. Each row gives the fix and the test or run that covers it.
 
 Bench runs are those of the top-level testbench ``tb/otley_vsr_tb.sv``, selected with
@@ -514,10 +514,11 @@ twelve pass on its RTL. The two Murphi models are described in the specification
        withdrawal on the live reset request instead leaves the link down after some
        overlaps (``make reset-overlap`` with that change: 7, 429, 0 and 31 of 2,000
        episodes at its four clock pairs).
-     - command-protocol model (an offer the gpu side has taken is never taken back; the
-       previous rule fails after 719 states), ``reset_both`` overlap and replay, and
-       ``make reset-overlap`` (the controller alone, 2,000 random resets at each of four
-       clock pairs; the previous rule fails 20, 37, 12 and 15 episodes)
+     - command-protocol model (an acknowledgement that the gpu side has taken falls
+       only on a fabric reset that it had not seen; the previous rule fails the
+       property's first form, without the last clause, after 360 states), ``reset_both`` overlap and replay, and ``make reset-overlap`` (the
+       controller alone, 2,000 random resets at each clock pair; the previous rule failed
+       20, 37, 12 and 15 episodes at the first four)
    * - F2
      - A fabric reset aborts a tile after its first write. Its ABORTED descriptor is
        written once the link runs, and a second fabric reset falls before that
@@ -529,3 +530,24 @@ twelve pass on its RTL. The two Murphi models are described in the specification
        link clear before it returns the tile to write the descriptor again, uncounted.
      - ``reset_fabric`` held 50 to 800 and back 0 to 5 (all 14 fail on the previous
        RTL)
+   * - F3
+     - ``gpu_rst_n`` low for 60 to 160 ns with a 10 ns ``fabric_rst_n`` 0 to 3 ns after
+       it, and a second 10 ns ``fabric_rst_n`` falling 2 to 12 ns after ``gpu_rst_n``
+       rises (909 and 1,589 ps). The fabric side in RISE ignored the second request,
+       moved to UP on ``link_req`` with its hold kept and dropped ``link_ack`` after its
+       level hold. The gpu side had taken that acknowledgement and left reset, and then
+       cleared the link with both inputs high, so a REPLAY taken at once aborted. A fall
+       just after the fabric side's move to UP did the same through its level hold, with
+       the gpu side taking the offer once its wait ended, after it had seen the reset.
+     - high
+     - From RISE the fabric side goes to HOLD at once on its own reset request. In RISE
+       the gpu side takes no offer while it sees a fabric reset, counts an offer that
+       stands then as stale, and counts its 15 cycles from the last cycle in which it saw
+       the reset.
+     - command-protocol model (the property of F1; the previous fabric rule fails its
+       first form after 1,781 states, and the new fabric rule without the gpu side's
+       fails it after 1,320), ``reset_gpu`` 80 episodes of a
+       second fabric reset 2 to 8 ns after the release with a REPLAY offered (the previous
+       RTL fails at the first), and ``make reset-overlap`` (4,000 more episodes at each of
+       five clock pairs; the previous RTL fails 67, 0, 62, 0 and 74, the fabric rule alone
+       12, 0, 7, 0 and 6)

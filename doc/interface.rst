@@ -837,6 +837,11 @@ that long, and 3 ``gpu_clk`` edges of synchronizer and status register. A
 fabric reset well away from a handshake step drops ``sts_idle`` within about 10
 ``gpu_clk`` cycles. After the input rises, the domain leaves reset at least
 four edges later and only once the reset handshake between the domains has completed.
+A ``fabric_rst_n`` that falls while the gpu domain is still in reset after
+``gpu_rst_n`` has risen counts as both resets together, so the gpu domain leaves reset
+only after the handshake that follows it. Only a fall in the last two ``gpu_clk``
+cycles before the gpu domain leaves reset can stop the link again, as a fabric reset
+alone does.
 The minimum reset length is given in the specification (Resets, Minimum reset lengths).
 
 .. list-table::

@@ -979,8 +979,9 @@ that answer's way back, it waits 15 of its cycles.
    * - RISE
      - 1
      - 0
-     - UP when ``link_ack`` is seen at 1. An offer already seen on entry is taken only
-       once ``link_req`` has been 1 for 15 cycles.
+     - UP when ``link_ack`` is seen at 1 and no fabric reset is seen. An offer already
+       seen on entry, or seen while a fabric reset is seen, is taken only once
+       ``link_req`` has been 1, with no fabric reset seen, for 15 cycles.
    * - ABORT (fabric reset alone)
      - 0
      - 0
@@ -1022,9 +1023,9 @@ own handshake from UP, so the fabric side drains and stops once more.
    * - RISE
      - 1
      - 0
-     - UP when ``link_req`` is seen at 1, or HOLD when ``link_req`` has not been seen at
-       1 for 15 cycles (its own reset request is held until UP, so this holds after its
-       reset input has risen)
+     - HOLD when its own reset is requested, else UP when ``link_req`` is seen at 1, or
+       HOLD when ``link_req`` has not been seen at 1 for 15 cycles (its own reset request
+       is held until UP, so this holds after its reset input has risen)
 
 ``fabric_reset`` is asserted in every fabric state except UP and DRAIN, and also while
 the fabric's own reset request is held, from the request until STOP or RISE moves to UP.
@@ -1046,9 +1047,17 @@ gpu side has already seen when it enters RISE can be one that is being taken bac
 RISE takes it only once ``link_req`` has been 1 for 15 gpu cycles (the ``stale_offer``
 flag). That covers the crossing of ``link_req`` (up to 3 fabric cycles), the fabric
 side's answer and its way back (up to 4 gpu cycles) at any ratio within 7:4. If
-``link_ack`` falls meanwhile, the next offer is taken at once. The gpu side therefore
-never leaves reset on an offer that is taken back, which would clear the link with both
-reset inputs high.
+``link_ack`` falls meanwhile, the next offer is taken at once.
+
+A fabric reset that falls during the gpu side's handshake also takes the offer back:
+from RISE the fabric side goes to HOLD at once, and from UP after its 7-cycle hold. A gpu
+side in RISE that sees the fabric reset therefore takes no offer while it sees it, counts
+an offer that stands then as stale, and counts its 15 cycles again from the last cycle in
+which it saw the reset. The offer has then been taken back before the wait ends, at any
+ratio within 7:4. The gpu side therefore never leaves reset on an offer that is taken
+back, which would clear the link with both reset inputs high, except where the fabric
+reset falls within the two ``gpu_clk`` cycles in which the gpu side cannot yet see it. The
+link then stops within 20 ``gpu_clk`` cycles of the fall, as for a fabric reset alone.
 
 Sending a side to CLEAR, rather than HOLD, when both resets are seen lets the fabric
 clear its FIFO halves under a running gpu half; the command-protocol model finds that
@@ -1094,7 +1103,9 @@ crossing of the handshake.
 
 Where ``gpu_rst_n`` is held longer and ends after the fabric side has offered the link,
 RISE waits up to 15 more ``gpu_clk`` cycles, or about 40 ``fabric_clk`` cycles for a
-new offer if that one is taken back.
+new offer if that one is taken back. A ``fabric_rst_n`` that falls while the gpu side is
+still in its handshake counts as both together from its fall, with up to 15 more
+``gpu_clk`` cycles where the gpu side saw the offer that it takes back.
 
 
 Reset tests
@@ -1219,15 +1230,20 @@ Unless the table says otherwise, an input is held low for exactly 10 ns (8
 The reset controller is also simulated alone by ``make reset-overlap``
 (``tb/vsr_reset_ctrl_tb.sv``, Verilator, every flop from a random value). Each run
 applies 2,000 random resets, gpu alone, fabric alone or both in either order, each 10 to
-200 ns long and the second starting 0 to 200 ns after the first, at the clock pairs
-909/1,250, 909/519, 909/1,591 and 10,000/10,000 ps. It checks that neither domain
-leaves reset early, that a side that is up with both inputs high stays up until an
-input falls, and that both sides are up within a bound after the later release: the
-longest time of the table above for the pair plus one offer taken back (15, 15 and 7
-``fabric_clk`` cycles and four state edges). With the default seeds (1 to 4) the longest
-times are 45.4, 37.9, 54.1 and 535.9 ns against bounds of 114.9, 61.5, 139.8 and
-990.0 ns. Seed 24 at 10,000/10,000 ps fails the second check in one episode, a gpu reset
-in UP before its hold followed by a fabric reset (`Reset handshake`_).
+200 ns long and the second starting 0 to 200 ns after the first, and then 4,000 gpu
+resets of 20 to 200 ns, half of them with a 10 ns fabric reset inside, each followed by a
+10 ns fabric reset that falls from 10 ns before to 60 ns after ``gpu_rst_n`` rises. The
+clock pairs are 909/1,250, 909/519, 909/1,591, 10,000/10,000 and 909/1,590 ps. It
+checks that neither domain leaves reset early, that a side that is up with both inputs
+high stays up until an input falls, that the link stops with both inputs high only
+within 20 ``gpu_clk`` cycles of a fall of ``fabric_rst_n``, and that both sides are up
+within a bound after the later release: the longest time of the table above for the
+pair plus one offer taken back (15, 15 and 7 ``fabric_clk`` cycles and four state
+edges). With the default seeds (1 to 5) the longest times are 45.4, 38.3, 54.1, 535.9
+and 54.4 ns against bounds of 114.9, 61.5, 139.8, 990.0 and 139.7 ns. Seed 24 at
+10,000/10,000 ps fails the second check in one episode, a gpu reset in UP before its
+hold followed by a fabric reset (`Reset handshake`_), as it does on the RTL before the
+mends of the handshake.
 
 Memories
 --------
@@ -2302,7 +2318,7 @@ Protocol models
 Two Murphi models were written before the RTL of the units that they cover, at the
 smallest size at which requests collide: ``model/murphi/command_protocol.m`` and
 ``model/murphi/record_pipeline.m``. ``make model`` runs both outside CI, with rumur on
-two threads and the generated C compiled with ``-O2 -mcx16``. Fields that a state does
+four threads and the generated C compiled with ``-O2 -mcx16``. Fields that a state does
 not use are left undefined, so that equal states compare equal.
 
 .. list-table::
@@ -2310,15 +2326,15 @@ not use are left undefined, so that equal states compare equal.
 
    * - Model
      - States
-     - Run time, two threads
+     - Run time
      - Result
    * - command protocol
-     - 18,250,018 of 216 bits, 80.75 million rules fired
-     - 245 s
-     - no error, no deadlock, all seven cover points reached
+     - 34,720,100 of 230 bits, 151.1 million rules fired
+     - 277 s, four threads
+     - no error, no deadlock, all eleven cover points reached
    * - record pipeline
      - 3,407,810 of 338 bits, 15.5 million rules fired
-     - 62 s
+     - 62 s, two threads
      - no error, no deadlock
 
 Command protocol
@@ -2338,7 +2354,8 @@ It checks that a slot has one owner at a time, that a REPLAY returns the record 
 last tile to its address that ended before it (or the older contents), that no record is
 read while it is being written or written while it is being read, that records are
 written in end order, that both halves of a FIFO agree whenever either reads it, that an
-offer of the link that the gpu side has taken is never taken back, and deadlock. For the deadlock check the environment may stop resetting and sending commands
+acknowledgement that the gpu side has taken falls only on a fabric reset that the gpu side
+had not yet seen when it took it, and deadlock. For the deadlock check the environment may stop resetting and sending commands
 in any state, and every stuck state that is not idle is then an error (rumur's stuck
 detection).
 
@@ -2353,9 +2370,17 @@ offer having grown old (seen by the gpu side, its immediate moves made, any chan
 ``link_req`` crossed), and the gpu side's 15 cycles before it takes an offer seen on
 entry to RISE as ``link_req`` having crossed and the fabric side's answer having crossed
 back. The two resets rise and fall independently, so overlaps of unequal length are
-covered. To stay under five minutes, a side sees the other side's
-reset at the instant it asserts (the slow release is kept), and the ``ack_dropped`` flag
-and the HOLD-to-CLEAR step are one move. Whether the flag is also needed on the step from
+covered. Each side takes its own reset at once and sees the other side's fall and rise
+a few cycles late, and a side that has not moved since its own fall stands for one whose
+request flop has not sampled it yet. A reset input stays low until the other side has
+seen it and, on the fabric side, until RISE has acted on it, and rises only once an
+acknowledgement raised before the fall has crossed, which the 10 ns minimum length
+gives. The gpu side's wait for an offer that stood while it saw a fabric reset is
+modelled as the fabric side having left UP and RISE with its hold set. The RTL counts
+those 15 cycles from the last cycle in which it saw the reset, at least 27 ``gpu_clk``
+cycles after the fall, and the fabric side takes the offer back within 9 ``fabric_clk``
+cycles of the fall (14.3 ns at 1,591 ps). To stay under five minutes, the
+``ack_dropped`` flag and the HOLD-to-CLEAR step are one move. Whether the flag is also needed on the step from
 CLEAR to RISE was not settled: the model with that guard removed found nothing within
 120 s. The model is stricter than the RTL after a link clear. It
 aborts every ended tile with a write issued, where the RTL counts a tile whose final
@@ -2394,7 +2419,18 @@ With the rules weakened, the model fails as follows, which settled four decision
    ``gpu_rst_n`` is held, the offer grows old, ``gpu_rst_n`` rises, the gpu side enters
    RISE and takes the offer, and the fabric side withdraws it. RISE therefore takes an
    offer seen on entry only after 15 cycles (``stale_offer``). With that rule the model
-   passes 36,281,216 states.
+   passed 36,281,216 states.
+#. With the fabric side's RISE deaf to its own reset request, the gpu side left reset on
+   an offer that the fabric side then took back, after 1,781 states: the gpu side is in
+   RISE, the fabric side offers, ``fabric_rst_n`` falls, the gpu side takes the offer
+   before it sees the fall, the fabric side moves to UP with its hold kept and drops
+   ``link_ack`` after its level hold. RISE therefore goes to HOLD at once on its own
+   reset request. With only that rule the gpu side still left reset on an offer that it
+   took while it saw the fabric reset (1,320 states), or that it had seen then and took
+   once the reset ended, the fabric side having moved from RISE to UP just before the
+   fall (3,274 states). The gpu side in RISE therefore takes no offer while it sees a
+   fabric reset, and one that stood then only after 15 cycles from the last cycle in
+   which it saw the reset. With both rules the model passes 34,720,100 states.
 
 Record pipeline
 ~~~~~~~~~~~~~~~

@@ -151,7 +151,7 @@ module vsr_reset_ctrl (
         end
       end
       G_RISE: begin
-        if (ack_seen && (!stale_offer || gpu_waited)) begin
+        if (ack_seen && !fabric_request_seen && (!stale_offer || gpu_waited)) begin
           gpu_next = G_UP;
         end
       end
@@ -172,9 +172,11 @@ module vsr_reset_ctrl (
   end
 
   // An offer already seen when RISE is entered may be the one that the fabric
-  // takes back after its round trip. It is taken only once req has been up for
-  // a round trip and the offer still stands.
-  assign stale_offer_next = gpu_next == G_RISE && ack_seen && (gpu_state != G_RISE || stale_offer);
+  // takes back after its round trip, and so may one seen while a fabric reset
+  // is seen, which the fabric side takes back for that reset. Such an offer is
+  // taken only once it has stood for a round trip after both.
+  assign stale_offer_next = gpu_next == G_RISE && ack_seen
+    && (gpu_state != G_RISE || stale_offer || fabric_request_seen);
 
   // gpu_reset stays asserted until a handshake started after the request has completed
   assign gpu_reset_next = gpu_request | (gpu_reset & !(gpu_state == G_RISE && gpu_next == G_UP));
@@ -209,9 +211,9 @@ module vsr_reset_ctrl (
     end
   end
 
-  // cycles since req last changed
+  // cycles since req last changed, or since a fabric reset was last seen in RISE
   always_ff @(posedge gpu_clk) begin
-    if (gpu_restart || link_req_next != link_req) begin
+    if (gpu_restart || link_req_next != link_req || (gpu_state == G_RISE && fabric_request_seen)) begin
       gpu_wait <= '0;
     end else if (!gpu_waited) begin
       gpu_wait <= gpu_wait + 4'd1;
@@ -288,11 +290,14 @@ module vsr_reset_ctrl (
           fabric_next = F_RISE;
         end
       end
-      // an offer left unanswered for a round trip is taken back, because a
+      // An offer left unanswered for a round trip is taken back, because a
       // gpu side sent to HOLD after the offer waits for ack 0 before it takes
-      // another
+      // another. A new fabric reset takes it back at once, ahead of req, so
+      // that a gpu side in RISE never leaves reset on it.
       F_RISE: begin
-        if (req_seen) begin
+        if (fabric_request) begin
+          fabric_next = F_HOLD;
+        end else if (req_seen) begin
           fabric_next = F_UP;
         end else if (fabric_hold && fabric_waited) begin
           fabric_next = F_HOLD;

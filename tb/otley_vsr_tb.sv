@@ -328,10 +328,12 @@ module otley_vsr_tb;
   int          reset_extra;
   logic [79:0] reset_range;
 
-  // lengths and fabric_rst_n delay of the next reset in ps, 0 for the minimum length
+  // lengths and fabric_rst_n delay of the next reset in ps, 0 for the minimum length,
+  // and the delay of a second fabric_rst_n after gpu_rst_n rises, 0 for none
   int          shape_gpu_ps;
   int          shape_fabric_ps;
   int          shape_offset_ps;
+  int          shape_second_ps;
 
   task automatic pulse_shaped(input logic gpu, input logic fabric, input int gpu_length_ps, input int fabric_length_ps,
                               input int offset_ps);
@@ -439,11 +441,19 @@ module otley_vsr_tb;
       pulse_shaped(reset_which[0], reset_which[1], shape_gpu_ps, shape_fabric_ps, shape_offset_ps);
     else
       pulse(reset_which[0], reset_which[1], reset_skew, reset_extra);
+    if (shape_second_ps > 0) begin
+      late_delay_ps = shape_second_ps;
+      late_length_ps = shape_fabric_ps;
+      late_fire = 1'b1;
+    end
     shape_gpu_ps = 0;
+    shape_second_ps = 0;
     reset_released_at = $realtime;
     if (quiet_cycles > 0) begin
       quiet_left = quiet_cycles;
+      quiet_busy = quiet_busy_next;
       quiet_risen = 1'b0;
+      quiet_taken = QUIET_TAKEN_LIMIT;
       quiet_cycles = 0;
     end
     release_watch = 1'b1;
@@ -461,6 +471,21 @@ module otley_vsr_tb;
     end else begin
       reset_done = 1'b1;
     end
+  end
+
+  // The second fabric_rst_n of a shaped reset. The stimulus goes on from the release
+  // of gpu_rst_n and does not wait for it.
+  int   late_delay_ps;
+  int   late_length_ps;
+  logic late_fire;
+
+  always @(posedge late_fire) begin
+    #(real'(late_delay_ps) / 1000.0);
+    resets++;
+    fabric_rst_n = 1'b0;
+    #(real'(late_length_ps) / 1000.0);
+    fabric_rst_n = 1'b1;
+    late_fire = 1'b0;
   end
 
   // follow-up reset
@@ -544,31 +569,39 @@ module otley_vsr_tb;
     end
   end
 
-  // idle block after a reset: once back, sts_idle stays and no port moves
+  // Idle block after a reset: once back, sts_idle stays and no port moves. A block
+  // given work after the reset (busy) may drop sts_idle only as the status register
+  // follows a rasterizer transfer, which a sample two strobes after the transfer sees.
+  localparam int QUIET_TAKEN_LIMIT = 2;
+
   int   quiet_cycles;
+  logic quiet_busy_next;
+  logic quiet_busy;
   int   quiet_left;
   logic quiet_risen;
+  int   quiet_taken;
 
   always @(posedge gpu_strobe) begin
     if (quiet_left > 0) begin
       quiet_left--;
-      if (quiet_risen && !sts_idle) begin
+      if (quiet_risen && !sts_idle && !(quiet_busy && quiet_taken < QUIET_TAKEN_LIMIT)) begin
         fail($sformatf("sts_idle fell again %0d gpu cycles after the reset rose, episode %0d",
                        gpu_cycles_since(reset_released_at), episode));
         quiet_left = 0;
-      end else if ((rast_ready && rast_valid) || shd_valid) begin
+      end else if (!quiet_busy && ((rast_ready && rast_valid) || shd_valid)) begin
         fail($sformatf("rasterizer or shader transfer at the idle block after the reset, episode %0d", episode));
         quiet_left = 0;
       end else if (quiet_left == 0 && !quiet_risen && !sts_idle) begin
         fail($sformatf("sts_idle not back %0d gpu cycles after the reset rose, episode %0d",
                        gpu_cycles_since(reset_released_at), episode));
       end
-      quiet_risen = quiet_risen || (sts_idle && gpu_rst_n && fabric_rst_n);
+      quiet_risen = sts_idle && (quiet_risen || (gpu_rst_n && fabric_rst_n));
+      quiet_taken = rast_valid && rast_ready ? 0 : quiet_taken + 1;
     end
   end
 
   always @(posedge fabric_strobe) begin
-    if (quiet_left > 0 && fabric_rst_n && (axi_awvalid || axi_wvalid || axi_arvalid)) begin
+    if (quiet_left > 0 && !quiet_busy && fabric_rst_n && (axi_awvalid || axi_wvalid || axi_arvalid)) begin
       fail($sformatf("AXI4 request from the idle block after the reset, episode %0d", episode));
       quiet_left = 0;
     end
@@ -808,9 +841,12 @@ module otley_vsr_tb;
           shape_gpu_ps = int'(data[23:0]);
           shape_fabric_ps = int'(data[47:24]);
           shape_offset_ps = int'($signed(data[71:48]));
+          shape_second_ps = int'(data[95:72]);
         end
-        OP_QUIET:
+        OP_QUIET: begin
           quiet_cycles = int'(data[15:0]);
+          quiet_busy_next = data[16];
+        end
         OP_FABRIC_CLOCK:
           fabric_period_ps = data[15:0] == 16'd0 ? FABRIC_PERIOD_PS : int'(data[15:0]);
         OP_EPISODE: begin
@@ -932,9 +968,16 @@ module otley_vsr_tb;
     shape_gpu_ps = 0;
     shape_fabric_ps = 0;
     shape_offset_ps = 0;
+    shape_second_ps = 0;
+    late_delay_ps = 0;
+    late_length_ps = 0;
+    late_fire = 1'b0;
     quiet_cycles = 0;
+    quiet_busy_next = 1'b0;
+    quiet_busy = 1'b0;
     quiet_left = 0;
     quiet_risen = 1'b0;
+    quiet_taken = 0;
     back_low = 1'b0;
     rast_valid = 1'b0;
     rast_data = '0;

@@ -3,18 +3,24 @@
 module vsr_reset_ctrl_tb;
 
   localparam int DRAIN_MAX_CYCLES = 20;
+  localparam int MINIMUM_RESET_PS = 10000;
+
+  // a fabric reset may stop a running link this many gpu cycles after its fall
+  localparam int LINK_STOP_CYCLES = 20;
 
   // episode kinds
   localparam int GPU_ALONE = 0;
   localparam int FABRIC_ALONE = 1;
   localparam int GPU_FIRST = 2;
   localparam int FABRIC_FIRST = 3;
+  localparam int FABRIC_AT_RELEASE = 4;
 
   // checks
   localparam int GPU_DOWN = 0;
   localparam int FABRIC_DOWN = 1;
   localparam int RECOVERY = 2;
   localparam int EARLY_RELEASE = 3;
+  localparam int LINK_STOP = 4;
 
   logic gpu_clk;
   logic fabric_clk;
@@ -53,14 +59,18 @@ module vsr_reset_ctrl_tb;
   int fabric_period;
   int slower_period;
   int episodes;
+  int release_episodes;
   int seed;
 
   int episode;
   int changes;
   int failures;
-  string check_names [4] = '{"gpu side down", "fabric side down", "recovery", "early release"};
-  int check_episodes [4];
-  bit episode_failed [4];
+  string check_names [5] = '{"gpu side down", "fabric side down", "recovery", "early release", "link stop"};
+  int check_episodes [5];
+  bit episode_failed [5];
+  int failed_count [5];
+
+  int episode_kind;
 
   task automatic fail(input int check, input string reason);
     $display("FAIL %0s, episode %0d at %0.1f ns: %0s", check_names[check], episode, $realtime / 1000.0, reason);
@@ -69,6 +79,18 @@ module vsr_reset_ctrl_tb;
       episode_failed[check] = 1'b1;
       check_episodes[check]++;
     end
+  endtask
+
+  // episodes of each kind that failed at least one check
+  task automatic count_failed();
+    bit failed;
+    failed = 1'b0;
+    for (int check = 0; check < 5; check++) begin
+      failed = failed || episode_failed[check];
+      episode_failed[check] = 1'b0;
+    end
+    if (failed && episode > 0)
+      failed_count[episode_kind]++;
   endtask
 
   // Manager drain. Its length is drawn once per episode, so that the episodes
@@ -113,6 +135,33 @@ module vsr_reset_ctrl_tb;
       gpu_up = 1'b1;
       gpu_up_time = $time;
     end
+  end
+
+  // Once the gpu side has been seen running with both inputs high, link_run may
+  // fall only where a fabric reset stops the link, within LINK_STOP_CYCLES of the
+  // last fall of fabric_rst_n. A fall of gpu_rst_n ends the watch until gpu_reset
+  // has been seen, since the gpu side's own handshake takes the link down.
+  bit  gpu_running;
+  bit  gpu_reset_due;
+  time fabric_fell_at;
+  time gpu_edge_at;
+
+  always @(posedge gpu_clk) begin
+    longint stop_delay;
+    if (gpu_reset)
+      gpu_reset_due = 1'b0;
+    if (gpu_reset_due) begin
+      gpu_running = 1'b0;
+    end else if (gpu_running && !link_run) begin
+      stop_delay = longint'(gpu_edge_at) - longint'(fabric_fell_at);
+      if (stop_delay < 0 || stop_delay > LINK_STOP_CYCLES * gpu_period)
+        fail(LINK_STOP, $sformatf("link_run fell %0.1f ns after the last fall of fabric_rst_n",
+                                  real'(stop_delay) / 1000.0));
+      gpu_running = 1'b0;
+    end else if (!gpu_reset && link_run && gpu_rst_n && fabric_rst_n) begin
+      gpu_running = 1'b1;
+    end
+    gpu_edge_at = $time;
   end
 
   // a value read at an edge is the one set at the edge before, so the fourth
@@ -171,6 +220,7 @@ module vsr_reset_ctrl_tb;
   task automatic pulse_gpu(input int delay, input int length);
     #delay;
     gpu_rst_n = 1'b0;
+    gpu_reset_due = 1'b1;
     changes++;
     #length;
     gpu_rst_n = 1'b1;
@@ -180,6 +230,7 @@ module vsr_reset_ctrl_tb;
   task automatic pulse_fabric(input int delay, input int length);
     #delay;
     fabric_rst_n = 1'b0;
+    fabric_fell_at = $time;
     changes++;
     #length;
     fabric_rst_n = 1'b1;
@@ -203,8 +254,8 @@ module vsr_reset_ctrl_tb;
     return (gpu_alone > fabric_or_both ? gpu_alone : fabric_or_both) + withdrawal;
   endfunction
 
-  string  kind_names [4] = '{"gpu alone", "fabric alone", "gpu first", "fabric first"};
-  int     kind_count [4];
+  string  kind_names [5] = '{"gpu alone", "fabric alone", "gpu first", "fabric first", "fabric at release"};
+  int     kind_count [5];
   int     overlap_count;
   int     near_count;
   longint bound;
@@ -244,6 +295,7 @@ module vsr_reset_ctrl_tb;
     int second_length;
     int gap;
     kind = $urandom_range(3);
+    episode_kind = kind;
     kind_count[kind]++;
     drain_cycles = $urandom_range(DRAIN_MAX_CYCLES);
     first_length = $urandom_range(200000, 10000);
@@ -292,6 +344,43 @@ module vsr_reset_ctrl_tb;
     await_recovery(kind_names[kind]);
   endtask
 
+  // A gpu reset of 20 to 200 ns, in half of the episodes with a 10 ns fabric reset
+  // inside it, and a 10 ns fabric reset that falls from 10 ns before to 60 ns after
+  // gpu_rst_n rises, so that it meets the gpu side in each step of its handshake.
+  task automatic run_release_episode();
+    int  gpu_length;
+    bit  nested;
+    int  nested_at;
+    int  release_at;
+    episode_kind = FABRIC_AT_RELEASE;
+    kind_count[FABRIC_AT_RELEASE]++;
+    drain_cycles = $urandom_range(DRAIN_MAX_CYCLES);
+    gpu_length = $urandom_range(200000, 20000);
+    nested = $urandom_range(1);
+    nested_at = $urandom_range(gpu_length - MINIMUM_RESET_PS);
+
+    // the two fabric resets stay at least 1 ns apart
+    do
+      release_at = $urandom_range(70000) - 10000;
+    while (nested && gpu_length + release_at < nested_at + MINIMUM_RESET_PS + 1000);
+
+    if (nested)
+      $display("- episode %0d %0s at %0.1f ns: gpu low %0.1f ns, fabric at %0.1f ns, fabric at %0.1f ns from the release",
+               episode, kind_names[FABRIC_AT_RELEASE], $realtime / 1000.0, gpu_length / 1000.0, nested_at / 1000.0,
+               release_at / 1000.0);
+    else
+      $display("- episode %0d %0s at %0.1f ns: gpu low %0.1f ns, fabric at %0.1f ns from the release", episode,
+               kind_names[FABRIC_AT_RELEASE], $realtime / 1000.0, gpu_length / 1000.0, release_at / 1000.0);
+
+    fork
+      pulse_gpu(0, gpu_length);
+      if (nested)
+        pulse_fabric(nested_at, MINIMUM_RESET_PS);
+      pulse_fabric(gpu_length + release_at, MINIMUM_RESET_PS);
+    join
+    await_recovery(kind_names[FABRIC_AT_RELEASE]);
+  endtask
+
   initial begin
     if (!$value$plusargs("gpu_period=%d", gpu_period))
       gpu_period = 909;
@@ -299,6 +388,8 @@ module vsr_reset_ctrl_tb;
       fabric_period = 1250;
     if (!$value$plusargs("episodes=%d", episodes))
       episodes = 2000;
+    if (!$value$plusargs("release_episodes=%d", release_episodes))
+      release_episodes = 4000;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -313,16 +404,23 @@ module vsr_reset_ctrl_tb;
     fabric_changes_seen = 0;
     gpu_low_edges = 0;
     fabric_low_edges = 0;
-    for (int check = 0; check < 4; check++) begin
+    gpu_running = 1'b0;
+    gpu_reset_due = 1'b1;
+    fabric_fell_at = 0;
+    gpu_edge_at = 0;
+    episode_kind = GPU_ALONE;
+    for (int check = 0; check < 5; check++) begin
       check_episodes[check] = 0;
       episode_failed[check] = 1'b0;
     end
-    for (int kind = 0; kind < 4; kind++)
+    for (int kind = 0; kind < 5; kind++) begin
       kind_count[kind] = 0;
+      failed_count[kind] = 0;
+    end
     slower_period = gpu_period > fabric_period ? gpu_period : fabric_period;
     bound = recovery_bound();
-    $display("gpu_clk %0d ps, fabric_clk %0d ps, seed %0d, %0d episodes, bound %0.1f ns after the later release",
-             gpu_period, fabric_period, seed, episodes, bound / 1000.0);
+    $display("gpu_clk %0d ps, fabric_clk %0d ps, seed %0d, %0d + %0d episodes, bound %0.1f ns after the later release",
+             gpu_period, fabric_period, seed, episodes, release_episodes, bound / 1000.0);
 
     // clocks with a random phase between them
     gpu_clk = 1'b0;
@@ -354,22 +452,36 @@ module vsr_reset_ctrl_tb;
     changes++;
     await_recovery("power-up");
 
+    count_failed();
     for (episode = 1; episode <= episodes; episode++) begin
-      for (int check = 0; check < 4; check++)
-        episode_failed[check] = 1'b0;
       #($urandom_range(40 * slower_period));
       run_episode();
+      count_failed();
+    end
+
+    // fabric resets around the end of a gpu reset
+    for (; episode <= episodes + release_episodes; episode++) begin
+      #($urandom_range(40 * slower_period));
+      run_release_episode();
+      count_failed();
     end
     #(40 * slower_period);
+    count_failed();
 
     $display("episodes %0d: gpu alone %0d, fabric alone %0d, gpu first %0d, fabric first %0d; %0d of the pairs overlap, %0d start within 3 ns",
              episodes, kind_count[GPU_ALONE], kind_count[FABRIC_ALONE], kind_count[GPU_FIRST], kind_count[FABRIC_FIRST],
              overlap_count, near_count);
     $display("longest recovery %0.1f ns after the later release (episode %0d, %0s), bound %0.1f ns",
              longest / 1000.0, longest_episode, longest_name, bound / 1000.0);
-    $display("failing episodes: %0s %0d, %0s %0d, %0s %0d, %0s %0d", check_names[GPU_DOWN], check_episodes[GPU_DOWN],
-             check_names[FABRIC_DOWN], check_episodes[FABRIC_DOWN], check_names[RECOVERY], check_episodes[RECOVERY],
-             check_names[EARLY_RELEASE], check_episodes[EARLY_RELEASE]);
+    $display("%0d episodes of fabric at release", kind_count[FABRIC_AT_RELEASE]);
+    $display("failing episodes: %0s %0d, %0s %0d, %0s %0d, %0s %0d, %0s %0d", check_names[GPU_DOWN],
+             check_episodes[GPU_DOWN], check_names[FABRIC_DOWN], check_episodes[FABRIC_DOWN], check_names[RECOVERY],
+             check_episodes[RECOVERY], check_names[EARLY_RELEASE], check_episodes[EARLY_RELEASE],
+             check_names[LINK_STOP], check_episodes[LINK_STOP]);
+    $display("failing episodes by kind: %0s %0d, %0s %0d, %0s %0d, %0s %0d, %0s %0d", kind_names[GPU_ALONE],
+             failed_count[GPU_ALONE], kind_names[FABRIC_ALONE], failed_count[FABRIC_ALONE], kind_names[GPU_FIRST],
+             failed_count[GPU_FIRST], kind_names[FABRIC_FIRST], failed_count[FABRIC_FIRST],
+             kind_names[FABRIC_AT_RELEASE], failed_count[FABRIC_AT_RELEASE]);
     if (failures != 0) begin
       $display("RESET OVERLAP FAIL: %0d failures", failures);
       $fatal(1, "reset overlap");

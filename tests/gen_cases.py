@@ -99,6 +99,19 @@ OVERLAP_REPLAY_EVERY = 4
 QUIET_CYCLES = 400
 MINIMUM_RESET_PS = 10000
 
+# The same overlap with a second 10 ns fabric_rst_n that falls 2 to 8 ns after gpu_rst_n
+# rises, while the gpu side is still in its handshake, and a REPLAY offered from the
+# release. The gpu domain can leave reset 12 gpu cycles after the release, and a fall
+# that comes later or within the gpu side's two-cycle view of it can stop a link that is
+# already up, which the interface allows. fabric_clk runs at 1,589 ps, near 7:4, where
+# the fabric side's handshake steps are longest against gpu_clk. The replay ends about
+# 400 gpu cycles after the release, and sts_idle is watched for 200 more.
+SECOND_FABRIC_EPISODES = 80
+SECOND_FABRIC_PS = (2000, 8000)
+SLOW_FABRIC_PS = 1589
+BUSY_QUIET_CYCLES = 600
+QUIET_BUSY = 1 << 16
+
 # second fabric reset before an ABORTED descriptor is answered: fabric cycles from its AW
 # with the B response held, or from the return of the fabric side with memory answering
 SECOND_RESET_HELD = [50 + 750 * step // 7 for step in range(8)]
@@ -976,6 +989,23 @@ class ResetCase(Case):
             self.gap(QUIET_CYCLES + 10)
         self.recover(error=0, wait=False)
 
+    # both resets of the idle block as in overlap, a second fabric_rst_n second_ps after
+    # gpu_rst_n rises, and a REPLAY of the last clean record offered from the release
+    def second_fabric(self, gpu_ps, second_ps):
+        rng = self.rng
+        offset_ps = rng.randrange(0, 3001)
+        self.op(OP_RESET_SHAPE, gpu_ps | (MINIMUM_RESET_PS << 24) | (offset_ps << 48) | (second_ps << 72))
+        self.op(OP_QUIET, BUSY_QUIET_CYCLES | QUIET_BUSY)
+        flags = MID_CYCLE if rng.random() < 0.5 else 0
+        self.op(OP_RESET, self.reset_word(RESET_BOTH, TRIGGER_NOW, rng.randrange(2, 12), flags))
+        self.op(OP_RECOVER)
+        self.fresh(self.last_memory)
+        self.model.attr_base = 0
+        self.send(vm.replay(self.last_record))
+        self.check_error()
+        self.take_streams(ROLE_REQUIRED)
+        self.gap(BUSY_QUIET_CYCLES + 10)
+
     # T0 to A is written whole, T1 to A is aborted by a fabric reset while the B response of
     # its first write is held, and a second fabric reset cuts its ABORTED descriptor
     def second_abort(self, delay, held):
@@ -1064,7 +1094,19 @@ def run_reset_gpu(prims):
         episode += 1
         case.episode_start(episode, "linkup", delay)
         case.follow(RESET_GPU, delay, from_release=False, traffic=delay % 2 == 1)
-    minimum_length(case, RESET_GPU, episode, 110)
+    episode = minimum_length(case, RESET_GPU, episode, 110)
+
+    # Overlaps with a second fabric reset. They are kept here because reset_both has no
+    # episode numbers left, which the shader sink keeps in 8 bits. The parameter is the
+    # delay of the second fabric_rst_n in ps.
+    case.op(OP_FABRIC_CLOCK, SLOW_FABRIC_PS)
+    for number in range(SECOND_FABRIC_EPISODES):
+        episode += 1
+        gpu_ps = 60000 + (100000 * number + case.rng.randrange(100000)) // SECOND_FABRIC_EPISODES
+        second_ps = case.rng.randrange(SECOND_FABRIC_PS[0], SECOND_FABRIC_PS[1] + 1)
+        case.episode_start(episode, "second", second_ps)
+        case.second_fabric(gpu_ps, second_ps)
+    case.op(OP_FABRIC_CLOCK, 0)
     return case
 
 

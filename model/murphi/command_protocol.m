@@ -128,7 +128,16 @@ var
   req_seen: boolean;
   ack_seen: boolean;
   stale_offer: boolean;
+  stale_reset: boolean;
   offer_old: boolean;
+
+  -- in order: the gpu side has left reset on link_ack and is still in UP,
+  -- fabric_rst_n has fallen since the fabric side last moved with link_ack at
+  -- 1, the gpu side has seen such a fall, and it had seen one when it left reset
+  ack_taken: boolean;
+  fabric_rst_fell: boolean;
+  fall_seen: boolean;
+  taken_after_seen_fall: boolean;
 
   -- gpu units
   slot: array [slot_t] of slot_entry_t;
@@ -231,16 +240,49 @@ begin
   end;
 end;
 
+-- a taken ack is forgotten once the fabric side is in UP with its hold
+-- released, since only a new fall can stop the link then, and a fall while no
+-- ack is raised, seen or taken, since any ack taken later is raised after it;
+-- both keep the state count down
+procedure tidy_ack_flags();
+begin
+  if fabric_state = F_UP & !fabric_hold then
+    ack_taken := false;
+    taken_after_seen_fall := false;
+  end;
+  if !link_ack & !ack_seen & !ack_taken then
+    fabric_rst_fell := false;
+    fall_seen := false;
+  end;
+end;
+
 procedure set_gpu_state(next: gpu_state_t);
 begin
   fifo_runs(gpu_run(gpu_state), fabric_run(fabric_state), gpu_run(next), fabric_run(fabric_state));
+  if next != G_UP then
+    ack_taken := false;
+    taken_after_seen_fall := false;
+  end;
+  if next != G_RISE then
+    stale_offer := false;
+    stale_reset := false;
+  end;
   gpu_state := next;
+  tidy_ack_flags();
 end;
 
 procedure set_fabric_state(next: fabric_state_t);
 begin
   fifo_runs(gpu_run(gpu_state), fabric_run(fabric_state), gpu_run(gpu_state), fabric_run(next));
+  if link_ack then
+    fabric_rst_fell := false;
+    fall_seen := false;
+  end;
+  if next != F_RISE & next != F_HOLD then
+    offer_old := false;
+  end;
   fabric_state := next;
+  tidy_ack_flags();
 end;
 
 function tile_used(t: tile_t): boolean;
@@ -430,12 +472,28 @@ begin
     & !(fabric_state = F_STOP & req_seen & !fabric_rst);
 end;
 
--- RISE takes an offer that it saw on entry only once its req has crossed
--- and the fabric's answer to it has crossed back, which the RTL waits 15
--- cycles for
+-- RISE takes no offer while it sees a fabric reset, and a stale offer only
+-- once its req has crossed and the fabric's answer to it has crossed back,
+-- which the RTL waits 15 cycles for; the RTL counts them again from the last
+-- cycle in which it sees a fabric reset, at least 10 ns after the fall, which
+-- outlasts the 7-cycle hold in UP and the crossing of the drop at 7:4, so an
+-- offer that stood while the reset was seen also waits for the fabric side to
+-- leave UP or RISE with its hold set
 function gpu_takes_offer(): boolean;
 begin
-  return gpu_state = G_RISE & ack_seen & (!stale_offer | (req_seen & ack_seen = link_ack));
+  return gpu_state = G_RISE & ack_seen & !fabric_rst_at_gpu
+    & (!stale_offer | (req_seen & ack_seen = link_ack
+      & !(stale_reset & fabric_hold & (fabric_state = F_UP | fabric_state = F_RISE))));
+end;
+
+-- an offer that stands in RISE while a fabric reset is seen may be taken
+-- back for that reset
+procedure mark_stale_offer();
+begin
+  if gpu_state = G_RISE & ack_seen & fabric_rst_at_gpu then
+    stale_offer := true;
+    stale_reset := true;
+  end;
 end;
 
 function gpu_reacted(): boolean;
@@ -475,14 +533,14 @@ end;
 -- enter RISE after it.
 function fabric_offer_ages(): boolean;
 begin
-  return fabric_state = F_RISE & !offer_old & link_ack & ack_seen & req_seen = link_req
+  return fabric_state = F_RISE & !fabric_rst & !offer_old & link_ack & ack_seen & req_seen = link_req
     & gpu_reacted() & !(gpu_restart() & (gpu_state != G_HOLD | ack_dropped));
 end;
 
 -- an offer left unanswered while it grew old is taken back
 function fabric_offer_unanswered(): boolean;
 begin
-  return fabric_state = F_RISE & !req_seen & fabric_hold & offer_old;
+  return fabric_state = F_RISE & !fabric_rst & !req_seen & fabric_hold & offer_old;
 end;
 
 -- an ack of 0 taken in HOLD or CLEAR a round trip after req fell is fresh,
@@ -499,8 +557,8 @@ function handshake_moves(): boolean;
 begin
   return req_seen != link_req
     | ack_seen != link_ack
-    | (fabric_rst_at_gpu & !fabric_rst)
-    | (gpu_rst_at_fabric & !gpu_rst)
+    | fabric_rst_at_gpu != fabric_rst
+    | gpu_rst_at_fabric != gpu_rst
     | (gpu_restart() & (gpu_state != G_HOLD | ack_dropped))
     | (!gpu_restart() & (
         (gpu_state = G_UP & !ack_seen)
@@ -520,7 +578,7 @@ begin
       | (fabric_state = F_STOP & req_seen & !fabric_rst)
       | fabric_gpu_stopped()
       | (fabric_state = F_CLEAR & !fabric_rst & !fabric_rst_at_gpu & gpu_reacted())
-      | (fabric_state = F_RISE & req_seen)
+      | (fabric_state = F_RISE & (fabric_rst | req_seen))
       | fabric_offer_ages()
       | fabric_offer_unanswered()));
 end;
@@ -547,7 +605,13 @@ ruleset g: gpu_state_t; f: fabric_state_t; seen_req: boolean; seen_ack: boolean 
     req_seen := seen_req;
     ack_seen := seen_ack;
     stale_offer := false;
+    stale_reset := false;
     offer_old := false;
+    ack_taken := false;
+    taken_after_seen_fall := false;
+    fabric_rst_fell := true;
+    fall_seen := true;
+    tidy_ack_flags();
     reset_gpu_units();
     for a: addr_t do
       latest[a].expect := E_NONE;
@@ -580,6 +644,10 @@ end;
 
 -- resets
 
+-- a side takes its own reset at once and the other side sees it later; a
+-- side that has not moved since the fall stands for one whose request flop
+-- has not sampled it yet, and its units may as well have moved before it
+
 -- a reset that starts just after the other side's reset has ended still sees
 -- that reset for a few cycles
 ruleset stale: boolean do
@@ -588,7 +656,6 @@ ruleset stale: boolean do
   ==>
   begin
     gpu_rst := true;
-    gpu_rst_at_fabric := true;
     if stale then
       fabric_rst_at_gpu := true;
     end;
@@ -605,11 +672,15 @@ ruleset landed: 0..AXI_WRITES; stale: boolean do
   ==>
   begin
     fabric_rst := true;
-    fabric_rst_at_gpu := true;
     if stale then
       gpu_rst_at_fabric := true;
     end;
     fabric_hold := true;
+    fabric_rst_fell := true;
+    if fabric_rst_at_gpu then
+      fall_seen := true;
+    end;
+    tidy_ack_flags();
     for i: 0..AXI_WRITES - 1 do
       if i < landed then
         write_memory(axi_writes.item[i]);
@@ -622,24 +693,27 @@ ruleset landed: 0..AXI_WRITES; stale: boolean do
   end;
 end;
 
+-- an input is low until the other side has seen it and a fabric side in
+-- RISE has acted on it (one edge); the gpu side also sees a link_ack raised
+-- before the fall ahead of the release, which takes two flops more
 rule "gpu_rst_n rises"
-  gpu_rst & !powering
+  gpu_rst & !powering & gpu_rst_at_fabric
 ==>
 begin
   gpu_rst := false;
-  fabric_rst_at_gpu := fabric_rst;
   if !fabric_rst then
+    fabric_rst_at_gpu := false;
     gpu_rst_at_fabric := false;
   end;
 end;
 
 rule "fabric_rst_n rises"
-  fabric_rst & !powering
+  fabric_rst & !powering & fabric_rst_at_gpu & fabric_state != F_RISE & !(link_ack & !ack_seen)
 ==>
 begin
   fabric_rst := false;
-  gpu_rst_at_fabric := gpu_rst;
   if !gpu_rst then
+    gpu_rst_at_fabric := false;
     fabric_rst_at_gpu := false;
   end;
 end;
@@ -685,22 +759,28 @@ rule "link_ack crosses"
 ==>
 begin
   ack_seen := link_ack;
+  mark_stale_offer();
+  tidy_ack_flags();
 end;
 
--- each side sees the other's reset through a reset synchronizer, which
--- asserts at once and releases a few cycles late, but always before the other
--- side leaves CLEAR after that reset; the late release matters only to a side
--- in reset, so it is kept only there
+-- each side sees the other's reset through a reset synchronizer and two
+-- flops, so it sees the fall and the release a few cycles late, the release
+-- always before the other side leaves CLEAR after that reset; the late
+-- release matters only to a side in reset, so it is kept only there
 
 rule "fabric reset reaches the gpu side"
-  fabric_rst_at_gpu & !fabric_rst
+  fabric_rst_at_gpu != fabric_rst
 ==>
 begin
   fabric_rst_at_gpu := fabric_rst;
+  if fabric_rst & fabric_rst_fell then
+    fall_seen := true;
+  end;
+  mark_stale_offer();
 end;
 
 rule "gpu reset reaches the fabric side"
-  gpu_rst_at_fabric & !gpu_rst
+  gpu_rst_at_fabric != gpu_rst
 ==>
 begin
   gpu_rst_at_fabric := gpu_rst;
@@ -757,6 +837,7 @@ begin
   stale_offer := ack_seen;
   link_req := true;
   set_gpu_state(G_RISE);
+  mark_stale_offer();
 end;
 
 rule "gpu: stale offer taken back"
@@ -764,6 +845,7 @@ rule "gpu: stale offer taken back"
 ==>
 begin
   stale_offer := false;
+  stale_reset := false;
 end;
 
 rule "gpu: link up"
@@ -772,6 +854,8 @@ rule "gpu: link up"
 begin
   if !gpu_rst then
     gpu_hold := false;
+    ack_taken := true;
+    taken_after_seen_fall := fall_seen;
   end;
   set_gpu_state(G_UP);
 end;
@@ -864,18 +948,26 @@ rule "fabric: own reset before the gpu answered"
   !fabric_restart() & fabric_offer_unanswered()
 ==>
 begin
-  assert gpu_state != G_UP "an offer that the gpu side has taken is taken back";
   link_ack := false;
   set_fabric_state(F_HOLD);
 end;
 
-rule "fabric: link up"
-  !fabric_restart() & fabric_state = F_RISE & req_seen
+-- a new reset request takes the offer back ahead of req, so that a gpu side
+-- in RISE never leaves reset on it
+rule "fabric: own reset, take the offer back"
+  !fabric_restart() & fabric_state = F_RISE & fabric_rst
 ==>
 begin
-  if !fabric_rst then
-    fabric_hold := false;
-  end;
+  link_ack := false;
+  offer_old := false;
+  set_fabric_state(F_HOLD);
+end;
+
+rule "fabric: link up"
+  !fabric_restart() & fabric_state = F_RISE & !fabric_rst & req_seen
+==>
+begin
+  fabric_hold := false;
   offer_old := false;
   set_fabric_state(F_UP);
 end;
@@ -1154,8 +1246,26 @@ cover "an unanswered offer is taken back"
 cover "both resets cross"
   gpu_state = G_HOLD & fabric_state = F_HOLD;
 
+cover "a fabric reset falls while both sides rise"
+  fabric_rst & !gpu_rst & gpu_state = G_RISE & fabric_state = F_RISE;
+
+cover "both resets fall unseen"
+  gpu_rst & fabric_rst & !fabric_rst_at_gpu & !gpu_rst_at_fabric;
+
+cover "a taken ack falls on a fabric reset"
+  ack_taken & !link_ack;
+
+cover "a stale offer waits out a fabric reset"
+  gpu_state = G_RISE & stale_reset & ack_seen & !fabric_rst_at_gpu & fabric_hold & fabric_state = F_UP;
+
 cover "resolve waits for an earlier replay of its address"
   gpu_active() & ended_count > 0 & ended[0].pushed = 0 & interlocked(0) & replay[0].phase = P_DATA;
+
+-- a fabric reset stops the link within 20 gpu cycles of its fall only if the
+-- fabric side drops link_ack with no other move at link_ack 1 first, since a
+-- move such as RISE to UP starts a new 7-cycle level hold
+invariant "an ack that the gpu side has taken falls only on a fabric reset it had not seen"
+  ack_taken & !link_ack -> fabric_rst_fell & !taken_after_seen_fall;
 
 invariant "one tile records at a time"
   forall s: slot_t do
