@@ -73,13 +73,17 @@ signoff: macro-views
 $(addprefix signoff-,$(LEVELS)): signoff-%: macro-views
 	$(MAKE) --no-print-directory level-signoff LEVEL=$*
 
+# The signed-off layouts are the reset-handshake ECO (eco/eco.mk); the
+# equivalence checks read the synthesis of the present RTL from the flow.
+SIGNOFF_ECO = reset_handshake
 level-signoff:
-	$(MAKE) final LEVEL=$(LEVEL)
+	$(MAKE) synth LEVEL=$(LEVEL)
+	$(MAKE) final LEVEL=$(LEVEL) ECO=$(SIGNOFF_ECO)
 	@status=0; set -o pipefail; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record | tee build/signoff_run_$(LEVEL).log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory own-checks ECO=$(SIGNOFF_ECO) || status=1; \
+	$(MAKE) --no-print-directory handoff ECO=$(SIGNOFF_ECO) || status=1; \
+	$(MAKE) --no-print-directory handoff-check ECO=$(SIGNOFF_ECO) || status=1; \
 	exit $$status
 
 # The hand-off set: layout, abstract, netlist, parasitics, timing models and
@@ -266,7 +270,13 @@ ROOT_GATE_BUILD ?= build/formal_root_gate
 root-gate-proof:
 	$(PYTHON) formal/root_gate/run.py --build $(ROOT_GATE_BUILD)
 
+# With ECO set, the layout stages run in build/eco, the recovery stage being
+# that ECO's patch (eco/eco.mk).
+ifneq ($(ECO),)
+FLOW_BUILD = build/eco/$(if $(filter otley_vsr_2k,$(LEVEL)),flow_2k,flow)
+endif
 include flow/flow.mk
+include eco/eco.mk
 
 # own checks beside the sign-off command; each fails where it cannot run
 OWN_BUILD ?= build/own/$(LEVEL)

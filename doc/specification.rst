@@ -2063,6 +2063,23 @@ them and 3 pins took a buffer each. Since release 1.4 the margin is in the commi
 constraints of both modes, so the flow repairs against it, and the ECO stage is no longer
 part of the tree.
 
+The reset-handshake mend (`Reset handshake`_) is laid out at both levels as an ECO on
+the recovered databases of 182a600, the last layouts built before it. With ``ECO`` set
+(``make final ECO=reset_handshake``) the recovery stage is the patch, in ``build/eco``,
+and the hold ECO and final stages follow on it as in the flow. The patch
+(``eco/reset_patch.v``) takes the D nets of the fabric side's state, ``link_ack``,
+``fabric_link_run``, root-wake and dwell registers as they stand, with the registers'
+outputs, and gives their next state with the mend: in RISE with its own reset requested
+the side goes to HOLD, and in every other state the D nets pass unchanged. The patched
+netlist therefore equals the mended RTL register by register. Yosys maps the patch to
+RVT cells without the flow's barred cells, the cells take free sites beside those
+registers, and only the nets that they touch are routed again
+(``eco/reset_handshake.tcl``, ``eco/reset_route.tcl``). The extraction that follows
+fails on a patched register without setup. Each level's start is rebuilt from 182a600 in
+a worktree of its own (``scripts/eco_start.sh``) where it is missing or out of date. The
+flow without ``ECO`` builds a new layout of the present RTL, which is not the signed-off
+one.
+
 Test and power
 --------------
 

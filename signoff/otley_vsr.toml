@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/eco/flow/final.odb"
+gds = "build/eco/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/flow_2k/synth.v"
-odb = "build/flow_2k/final.odb"
-gds = "build/flow_2k/final.gds"
+odb = "build/eco/flow_2k/final.odb"
+gds = "build/eco/flow_2k/final.gds"
 
 [[mode]]
 name = "func"
