@@ -29,4 +29,12 @@ STAGE_INPUTS_recover = $(addprefix $(ECO_START)/,recover.odb route.spef scan_cha
   eco/reset_patch.v eco/reset_handshake.tcl eco/reset_route.tcl eco/reset_extract.tcl flow/pin_access.tcl flow/slack.tcl $(FLOW_SDC)
 STAGE_COMMAND_recover = $(ECO_PATCH_MAP) && $(call ECO_OPENROAD,reset_handshake) && $(call ECO_OPENROAD,reset_route) && \
   $(call ECO_OPENROAD,reset_extract) && cp $(addprefix $(ECO_START)/,scan_chains.txt groute_hold_fast.tsv bumps.txt) $(FLOW_BUILD)/
+# Setup misses that the patch's routing leaves are mended by the recovery
+# stage's setup step in a session ahead of the hold ECO, which then reads its
+# database; the rest of the stage is the flow's.
+export HOLD_ECO_INPUT = $(FLOW_BUILD)/recover_setup.odb
+STAGE_INPUTS_hold_eco += eco/reset_setup.tcl flow/setup_swap.tcl
+STAGE_COMMAND_hold_eco = $(call ECO_OPENROAD,reset_setup) && $(call STAGE_COMMAND_openroad,hold_eco) && \
+  { [ ! -f $(FLOW_BUILD)/hold_eco_placed.odb ] || \
+    { $(call STAGE_COMMAND_openroad,hold_eco_route) && $(call STAGE_COMMAND_openroad,hold_eco_extract); }; }
 endif

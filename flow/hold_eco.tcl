@@ -6,7 +6,10 @@
 # session of its own. Without a miss the input is copied through unchanged.
 set start [clock seconds]
 file delete $::env(BUILD_DIR)/hold_eco.odb $::env(BUILD_DIR)/hold_eco_placed.odb $::env(BUILD_DIR)/hold_eco_cells.txt
-read_db $::env(BUILD_DIR)/recover.odb
+# the recovered database, or HOLD_ECO_INPUT where a stage before this one
+# wrote another
+set input [expr {[info exists ::env(HOLD_ECO_INPUT)] ? $::env(HOLD_ECO_INPUT) : "$::env(BUILD_DIR)/recover.odb"}]
+read_db $input
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -125,14 +128,14 @@ foreach inst [$block getInsts] {
 puts "hold_eco: [llength $tie_loads] tie cell loads over [format %.0f $slew_limit] ps of slew"
 
 if {[llength $targets] == 0 && [llength $tie_loads] == 0} {
-  puts $report "no endpoint misses; recover.odb copied unchanged"
+  puts $report "no endpoint misses; [file tail $input] copied unchanged"
   close $report
-  set input [open $::env(BUILD_DIR)/recover.odb rb]
+  set source [open $input rb]
   set output [open $::env(BUILD_DIR)/hold_eco.odb wb]
-  fcopy $input $output
-  close $input
+  fcopy $source $output
+  close $source
   close $output
-  puts "hold_eco: no endpoint misses, recover.odb copied unchanged to hold_eco.odb"
+  puts "hold_eco: no endpoint misses, [file tail $input] copied unchanged to hold_eco.odb"
   exit 0
 }
 
