@@ -473,6 +473,7 @@ def classify(netlist, lefs):
         (r"scan_en_buffer_\d+_\d+$", "flow buffers: scan enable tree"),
         (r"scan_mode_buffer\d*$", "flow buffers: scan mode"),
         (r"scan_out_invert_\d+$", "flow buffers: scan output inverters"),
+        (r"eco_reset_(fabric|gpu)_\d+$", "flow cells: reset-handshake ECO patch"),
     ]
 
     rows = {}
