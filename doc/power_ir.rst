@@ -7,11 +7,14 @@ figures on the working build). Later sections name the run and layout that they 
 from. Power is the typical corner's, with the activity of the testbench run named and
 the extracted parasitics of the layout.
 
-The layout of the branch with the reset mends (commit 49014f1, run r37), not yet
-released, reads 24.40 mW of standard-cell power at full load, 8.32 mW (34.1%) in replay
-only and 1.34 mW (5.5%) idle, and a ``power_mw`` of 58.21 mW. Its static drop at
-sign-off's load is 1.74% on VDD and 1.40% on VSS, and 2.17% and 1.75% at 1.25 times
-full load. Its standard-cell area is 11,587.6 um² with 1,402 hold buffers.
+The base's layout on the branch, the reset-handshake ECO on the layout of 182a600 (run
+r39, signed off from a clean clone of 2f1f5f5), not yet released, reads 24.41 mW of
+standard-cell power at full load, 8.32 mW (34.1%) in replay only and 1.34 mW (5.5%)
+idle, and a ``power_mw`` of 58.21 mW. Its static drop at sign-off's load is 1.74% on
+VDD and 1.40% on VSS, and 2.17% and 1.75% at 1.25 times full load (the maps in
+``doc/figures``, from r39). Its standard-cell area is 11,594.2 um² with 1,402 hold
+buffers, of which the ECO's 62 patch cells take 6.6 um². The layout of 49014f1 without
+the ECO (run r37) read the same power and drop, with 11,587.6 um².
 
 Power
 -----

@@ -327,6 +327,28 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 0
      - 16,213
+   * - :doc:`r39-reset-handshake-eco` (``otley_vsr``)
+     - 6c322da (the handshake mend) as an ECO on 182a600; 2f1f5f5
+     - ECO on the recovered database, setup step, hold ECO, ``make signoff-otley_vsr``
+       from a clean clone of 2f1f5f5, SIGNOFF PASS
+     - 76,170 standard cells
+     - +6.1 / 0 (sign-off)
+     - met (sign-off)
+     - +0.5 ps at FF, no hold buffer added
+     - 0
+     - 0
+     - 16,219
+   * - :doc:`r39-reset-handshake-eco` (``otley_vsr_2k``)
+     - 6c322da as an ECO on 182a600 (with the port-skew step); 2f1f5f5
+     - ECO on the recovered database with the port-skew step, hold ECO, ``make
+       signoff-otley_vsr_2k`` at 2f1f5f5: SIGNOFF FAIL on a stale pending row only; again at ad0d4ab
+     - 125,813 standard cells
+     - +5.4 / 0 (sign-off)
+     - met (sign-off)
+     - +0.07 ps at FF, 20 hold buffers and ties added
+     - 0
+     - 0
+     - 26,655
 
 Other records:
 

@@ -1,19 +1,19 @@
 name,figure,value
 otley_vsr,bench_short_tile_rate,0.8012
 otley_vsr,bench_stream_rate,1
-otley_vsr,cell_area_um2,11587.6
+otley_vsr,cell_area_um2,11594.2
 otley_vsr,core_area_um2,29568.2
 otley_vsr,die_area_um2,30331.1
 otley_vsr,excepted_endpoints,2212
 otley_vsr,exceptions,18
-otley_vsr,hold_slack_ns,0.00136
+otley_vsr,hold_slack_ns,0.000505
 otley_vsr,max_delays_ns,12.159
 otley_vsr,period_ns,0.909
-otley_vsr,power_mw,58.2104
-otley_vsr,setup_slack_ns,0.010029
-otley_vsr,synth_cells,72167
+otley_vsr,power_mw,58.2111
+otley_vsr,setup_slack_ns,0.006073
+otley_vsr,synth_cells,72436
 otley_vsr,timed_endpoints,67868
-otley_vsr,wire_length_um,592070
+otley_vsr,wire_length_um,592400
 otley_vsr_2k,bench_short_tile_rate,0.9557
 otley_vsr_2k,bench_stream_rate,1
 otley_vsr_2k,cell_area_um2,17795.9

@@ -23,88 +23,113 @@ M9 straps. Signal wires are not drawn. It is drawn by
 
 ## Status
 
-**Base `otley_vsr`: SIGNOFF PASS on the branch (r37, r38), not released.** The last release is 1.4,
-commit 0df99e1, signed off by run r27 (`make signoff` of a clean checkout, then a
+**Base `otley_vsr`: SIGNOFF PASS (r39, commit 2f1f5f5), not released.** The last release
+is 1.4, commit 0df99e1, signed off by run r27 (`make signoff` of a clean checkout, then a
 `--release` run with an empty pending list). The releases and their runs are listed in
 [runs/releases.rst](runs/releases.rst); each release builds from its own commit.
 
-Since then two reset faults have been mended in the RTL at commit 49014f1 (runs r36 and
-r37, review rows F1 and F2):
+Since then three reset faults have been mended in the RTL (review rows F1 to F3):
 
 - After overlapping resets of unequal length the gpu side could leave reset on an offer
   of the link that the fabric side was taking back, and clear the link with both reset
   inputs high. RISE now takes an offer that it saw on entry only after `link_req` has
-  been up for 15 cycles. Tests: the command-protocol model's new property, 144 episodes
-  in `reset_both`, and `make reset-overlap` (the controller alone at four clock pairs).
+  been up for 15 cycles (49014f1, runs r36 and r37). Tests: the command-protocol model,
+  144 episodes in `reset_both`, and `make reset-overlap`.
 - A second fabric reset before an aborted tile's ABORTED descriptor was answered left
   the record holding the older tile's complete descriptor. The aborted tile now stays in
-  resolve until that response and writes its descriptor again after a link clear.
-  Tests: 14 episodes in `reset_fabric`.
+  resolve until that response and writes its descriptor again after a link clear
+  (49014f1). Tests: 14 episodes in `reset_fabric`.
+- A fabric reset that fell while the gpu side was still in its handshake, after a longer
+  gpu reset, let the gpu domain leave reset on an offer that the fabric side then took
+  back, with the same result as the first. From RISE the fabric side now goes to HOLD at
+  once on its own reset request, and the gpu side in RISE takes no offer while it sees a
+  fabric reset and counts an offer that stood then as stale (6c322da). Tests: the
+  model's property that an acknowledgement the gpu side has taken falls only on a fabric
+  reset that it had not seen (the rules before fail it after 1,781 states, the fabric rule
+  alone after 1,320), 80 episodes in `reset_gpu` at both levels, and 4,000 more episodes
+  at each of five clock pairs in `make reset-overlap`.
 
-The mends change the base's netlist, so the base was laid out anew from a fresh clone of
-49014f1 by `make signoff` (run r37), and signed off:
+The first two mends were laid out in new runs (r37). The third is laid out at both
+levels as an ECO (`make final ECO=reset_handshake`, `eco/`) on the recovered databases
+of 182a600, the layouts of the first two with the recovery stage's port-skew step: 62
+patch cells in front of the D pins of 25 registers of the reset controller, 110 nets
+routed again, then the recovery stage's setup step and the hold ECO. Each level's start
+is rebuilt from 182a600 in a worktree where it is missing. `make signoff-otley_vsr` from
+a clean clone of 2f1f5f5 (run r39):
 
     SIGNOFF PASS otley_vsr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Every own check passes but the global-route hold view, listed below, and the hand-off
-set was written and read back (r37). Run r38 ran `make signoff-otley_vsr` again at
-48be9ec, whose recovery stage first mends routed setup misses (none on the base): the
-same databases and figures, SIGNOFF PASS, the same own checks and hand-off. At b15606a
-and later the flow rebuilds the same final database (same MD5 sum, r38). This layout is
-not yet released: a release needs both levels signed off from one commit.
+Its own checks, run by that recipe at 2f1f5f5: scan shift (4,423 cycles), four-state,
+the power shares, idle SRAM enables, SLVT share and port-register skew, and the IR maps
+pass. The power-class table failed on the ECO's patch cells, which no class took; with
+the class that dff735f adds it passes (24.405 mW, 11,594.2 um², 1,402 hold buffers,
+inside release 1.4's targets). The hold view fails at both stages: every one of its 46
+endpoints is an input or scan-in path, 2.2 ps more optimistic at the final stage than
+sign-off, whose input budget now counts from another register nearest the mean (listed
+below). The hand-off set was written by that recipe; its read-back was stopped
+to free memory for the derivative's sign-off run and run again by hand at the same
+commit (`make handoff-check ECO=reset_handshake`): every model and hand-off SDC within
+0.1 ps at each of 1,218 port checks for each mode and corner, and the files, reports,
+pin map and pad table pass.
 
-**Derivative `otley_vsr_2k`: not signed off; sign-off fails on one item.** Its function
-is complete at 2,048 primitives: bench, coverage and mutants at the bars, the
-resolve-unit slot-hold bench, and review rows D1 to D5 (runs r30, r34). Its layout with
-the reset mends (r37) routed clean but came out 28.9 ps short of setup, 10.4 ps short of
-hold at FF and with one pin over the slew limit. Run r38 mended those after routing (a
-setup step of faster flavours in the recovery stage, 48be9ec; a tie of its own for a far
-tie load in the hold ECO, b15606a) and ran `make signoff-otley_vsr_2k` at b15606a:
+**Derivative `otley_vsr_2k`: its ECO layout passes every sign-off check; its sign-off
+run failed only on a stale pending row, and a second run is under way at ad0d4ab.** Its
+function is complete at 2,048 primitives: bench, coverage and mutants at the bars, the
+resolve-unit slot-hold bench, and review rows D1 to D5 (runs r30, r34). Run r38's layout
+failed only the gpu_clk port-register skew at FF (46.0 ps against 45.45 ps): seven ingress
+input registers sit behind a 70 um wire from their branch buffer, which delays the same
+at every corner while the cells speed up at FF. The recovery stage now brings port
+registers beyond 80% of that limit in by flavours of their clock buffers before its setup
+step (`flow/port_skew.tcl`, 182a600; 9 clock buffers to SLVT), and the reset-handshake
+ECO followed on that database: 62 patch cells and 110 nets routed with 0 markers, no
+setup miss, then the hold ECO's 20 buffers and ties. `make signoff-otley_vsr_2k` from the
+clean clone of 2f1f5f5 (r39):
 
     SIGNOFF FAIL otley_vsr_2k (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one failing item is the gpu_clk port-register skew at FF, 46.0 ps against 45.45 ps
-(5% of the period): two ingress registers on the rasterizer inputs are clocked 46.0 ps
-after the clock's mean. Setup (+5.4 ps at SS), hold (+0.01 ps at FF), slew, IR drop, DRC,
-LVS, equivalence and the power shares pass. Its own checks pass but the port-register
-skew (the same figure) and the global-route hold view; the scan shift passed once its
-limit was raised to 90 minutes for the derivative (9117241), having run past the 30 that
-serve the base. Its hand-off set is in the table below. Its RTL freeze and outline goal are not yet declared. `signoff/pending` lists the
-skew, the base's and the derivative's global-route hold view.
+The one failing item was `pending/*`: "nothing fails under the pending row
+otley_vsr_2k:clocks: remove the row". Every port-register skew passed (40.6 ps at FF,
+34.2 ps at SS, 26.9 ps at TT, 0 of 249 over), as did setup (+5.4 ps), hold (+0.07 ps at
+FF), IR drop, DRC, LVS, equivalence, gatesim and sign-off's power check. ad0d4ab removes
+the row (and the layout-targets row, whose check now passes) and changes nothing that the
+layout is built from; the second run of the same layout from a clean clone of it was under
+way when this commit was made. Of its own checks, the scan shift (6,027 cycles), the
+four-state simulation and the SLVT share and port-register skew pass on this layout; the
+power shares, power classes, IR maps, hold view and the hand-off set were not run on it.
 
 ### Base `otley_vsr`
 
-Every figure in the next table is from run r37 (the layout of commit 49014f1, with the
-reset mends) unless another run is named; run r38 signed off the same databases at 48be9ec
-with the same figures. Release 1.4's own layout (run r26) is compared
-with it under [Release 1.4 against release 1.3](#release-14-against-release-13).
+Every figure in the next table is from run r39 (the reset-handshake ECO on the layout of
+182a600, signed off from a clean clone of 2f1f5f5) unless another run is named. Release
+1.4's own layout (run r26) is compared with the branch under [Release 1.4 against release
+1.3](#release-14-against-release-13).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r37 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r39 |
 | acceptance to masked write | at most 7 cycles | 6 cycles: 2 in ingress, 4 in the record pipeline | bench |
-| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +10.0 ps (`u_replay.gear_select[24]` to `u_replay.u_rank.lookup_count[4][6]`) | sign-off `slack`, r37 |
-| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+26.3 ps in the flow's final stage) | sign-off `slack`, r37 |
-| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +1.4 ps at FF, +23.0 ps at SS | sign-off `slack`, r37 |
-| SRAM input checks | 10% of each view's constraint (5 ps) | in the committed constraints of both modes; every check met at SS, TT and FF | sign-off `slack`, r37 |
-| shift mode (10 ns) | setup and hold met | setup +6.14 ns, hold as above | sign-off `slack`, r37 |
-| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 24.7 ps and 20.1 ps at SS (21.8 and 19.7 ps at FF) | sign-off `clocks`, `make layout-targets`, r37 |
-| clock slew | at most 60 ps at TT | 38.8 ps | sign-off `clocks`, r37 |
-| signal slew | at most 0.32 ns | 0.308 ns at SS, 0.246 ns at FF | sign-off `electrical`, r37 |
-| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r37 |
-| outline and floorplan | 3:2, die at most 30,332 um²; release 1.3's ports, pins, pin order and outline | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²); `frozen` passes against release 1.3's floorplan | sign-off `goals` and `frozen`, r37 |
-| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r37 |
-| SLVT share | at most 25% of cells | 2.21% (1,679 of 76,108 standard cells) | `make layout-targets`, r37 |
-| idle standard-cell power | at most 15% of full load | 5.5% (1.34 of 24.40 mW at TT) | sign-off `power` on each run, r37 |
-| replay-only standard-cell power | at most 45% of full load | 34.1% (8.32 mW) | sign-off `power` on each run, r37 |
-| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r37 |
-| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.74% VDD at sign-off's 58.21 mW; 2.17% VDD and 1.75% VSS at 1.25 times (maps in the power and IR report) | sign-off `ir`, `scripts/ir_map.py`, r37 |
-| size | about 50,000 placed instances; sign-off's bound 150,000 (1.5 times the limits' 100,000) | 67,016 logic cells, buffers and ties aside (76,108 placed standard cells without fillers) | sign-off `size`, r37 |
-| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,169 to 2,180 flops, 2 fabric_clk chains of 1,375 and 1,379; all shift clean through the final netlist (4,423 cycles) | `scripts/scan_shift.py`, r37 |
-| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r37 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.5% branches | sign-off `coverage`, r37 |
-| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 | sign-off `mutants`, r37 |
-| hand-off models and constraints | no port check more than 2 ps more optimistic than the netlist, constraints within 1 ps | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner) | `make handoff-check`, r37 |
+| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +6.1 ps (`u_reset_ctrl.link_run` to `u_resolve.resolve_busy`) | sign-off `slack`, r39 |
+| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+26.4 ps in the flow's final stage) | sign-off `slack`, r39 |
+| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +0.5 ps at FF (`rast_data[70]`), +22.9 ps at SS | sign-off `slack`, r39 |
+| SRAM input checks | 10% of each view's constraint (5 ps) | in the committed constraints of both modes; every check met at SS, TT and FF | sign-off `slack`, r39 |
+| shift mode (10 ns) | setup and hold met | setup +6.14 ns, hold as above | sign-off `slack`, r39 |
+| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | 24.5 ps and 20.1 ps at SS (21.6 and 19.7 ps at FF) | sign-off `clocks`, `make layout-targets`, r39 |
+| clock slew | at most 60 ps at TT | 38.8 ps | sign-off `clocks`, r39 |
+| signal slew | at most 0.32 ns | 0.308 ns at SS, 0.246 ns at FF | sign-off `electrical`, r39 |
+| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r39 |
+| outline and floorplan | 3:2, die at most 30,332 um²; release 1.3's ports, pins, pin order and outline | core 210.60 x 140.40 um, die 212.76 x 142.56 um (30,331 um²); `frozen` passes against release 1.3's floorplan | sign-off `goals` and `frozen`, r39 |
+| equivalence to the RTL | proved | the ECO's final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist of the present RTL (`equiv`) | sign-off, r39 |
+| SLVT share | at most 25% of cells | 2.21% (1,680 of 76,170 standard cells) | `make layout-targets`, r39 |
+| idle standard-cell power | at most 15% of full load | 5.5% (1.34 of 24.41 mW at TT) | sign-off `power` on each run, r39 |
+| replay-only standard-cell power | at most 45% of full load | 34.1% (8.32 mW) | sign-off `power` on each run, r39 |
+| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r39 |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.74% VDD and 1.40% VSS at sign-off's 58.21 mW; 2.17% VDD and 1.75% VSS at 1.25 times (maps in the power and IR report, from r37's layout, which reads the same) | sign-off `ir`, `scripts/ir_map.py`, r39 |
+| size | about 50,000 placed instances; sign-off's bound 150,000 (1.5 times the limits' 100,000) | 67,285 logic cells, buffers and ties aside (76,170 placed standard cells without fillers) | sign-off `size`, r39 |
+| scan chains | 8 chains, none across a domain | 6 gpu_clk chains of 2,169 to 2,180 flops, 2 fabric_clk chains of 1,375 and 1,379; all shift clean through the final netlist (4,423 cycles) | `scripts/scan_shift.py`, r39 |
+| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r39 |
+| coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | sign-off `coverage`, r39 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30, 16 of 20 | sign-off `mutants`, r39 |
+| hand-off models and constraints | no port check more than 2 ps more optimistic than the netlist, constraints within 1 ps | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner) | `make handoff-check`, r39 |
 
 ### Release 1.4 against release 1.3
 
@@ -112,15 +137,15 @@ Release 1.4's targets are set against release 1.3 (run r20) and judged by
 `make own-checks` (`scripts/power_classes.py`) and by the `power_mw` goal in
 `signoff/otley_vsr.toml`:
 
-| target | bound | release 1.3 (r20) | release 1.4 (r26, r27) | the branch with the reset mends (r37), not released |
+| target | bound | release 1.3 (r20) | release 1.4 (r26, r27) | the branch with the reset mends (r39, ECO on 182a600), not released |
 |---|---|---|---|---|
-| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 25.14 mW (9.3% below), pass | 24.40 mW, pass |
+| standard-cell full-load power at TT | at most 26.34 mW (5% below 27.73) | 27.73 mW | 25.14 mW (9.3% below), pass | 24.41 mW, pass |
 | sign-off `power_mw` (with the macros) | at most 60.16 mW | 61.55 mW | 58.95 mW, pass (`goals`) | 58.21 mW, pass |
-| standard-cell area | at most 11,624.09 um² (3% below 11,983.6) | 11,983.6 um² | 11,775.3 um² (1.74% below), **miss** | 11,587.6 um² (3.30% below), pass |
+| standard-cell area | at most 11,624.09 um² (3% below 11,983.6) | 11,983.6 um² | 11,775.3 um² (1.74% below), **miss** | 11,594.2 um² (3.25% below), pass |
 | hold buffers | at most 2,343 | 4,689 | 1,339, pass | 1,402, pass |
-| setup at SS, hold at FF (sign-off) | at least 0 | +21.2 ps, +0.001 ps | +1.7 ps, +0.45 ps, pass | +10.0 ps, +1.4 ps, pass |
-| every check that release 1.3 passes | pass | pass | pass (SIGNOFF PASS with `--release`, own checks as above) | SIGNOFF PASS (r37), same own checks |
-| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final stage within 0.3 ps on 46 of 46 endpoints; global route 2.6 to 16.9 ps optimistic on 40 of them (6 within 2 ps), **miss** | final 46 of 46, global route 2 of 46, **miss** |
+| setup at SS, hold at FF (sign-off) | at least 0 | +21.2 ps, +0.001 ps | +1.7 ps, +0.45 ps, pass | +6.1 ps, +0.5 ps, pass |
+| every check that release 1.3 passes | pass | pass | pass (SIGNOFF PASS with `--release`, own checks as above) | SIGNOFF PASS (r39); own checks as listed in the status |
+| the flow's hold view at FF against sign-off | within 2 ps | 12.9 ps off at the final stage (r18) | final stage within 0.3 ps on 46 of 46 endpoints; global route 2.6 to 16.9 ps optimistic on 40 of them (6 within 2 ps), **miss** | final 0 of 46 (2.2 ps each), global route 0 of 46, **miss** |
 
 By class (standard cells; the whole table by class is in the power and IR report):
 
@@ -153,20 +178,28 @@ standard-cell power, hold-buffer and power-goal targets.
 Closed on the branch since release 1.4: the standard-cell area target, with the own
 check's bound at the target as filed (11,624.09 um²). Trial r28's layout, which the
 branch's flow rebuilt exactly (r35), met it at 11,624.0 um², and the layout with the
-reset mends meets it at 11,587.6 um² (r37). Neither is released yet.
+reset mends met it at 11,587.6 um² (r37), and its reset-handshake ECO meets it at
+11,594.2 um² (r39). None is released yet.
 
 Left open on the base:
 - the flow's hold view at global route reads up to 17.0 ps more optimistic than sign-off
-  at FF (2 of its 46 worst endpoints within 2 ps on r37); the final stage agrees within
-  1.3 ps on all 46, and the 9 ps margin at global route and the hold ECO stage cover the difference
-  (`make hold-view` fails on it). Run r33 compared the estimate with the extraction net by
+  at FF (2 of its 46 worst endpoints within 2 ps on r37, 0 of 46 and up to 17.9 ps on
+  the ECO layout of r39, whose start is r37's global route); on r37 the final stage agreed
+  within 1.3 ps on all 46, and the 9 ps margin at global route and the hold ECO stage
+  cover the difference (`make hold-view` fails on it). On the ECO layout the final stage
+  reads all 46, every one an input or scan-in path, 2.2 ps more optimistic than
+  sign-off. Those paths' budget counts from the register nearest the mean clock arrival,
+  which sign-off now finds at `u_resolve.held[0][0]` (at `u_record.rec_wr_depth[64]` on
+  r37); which register the final stage picked on its own extraction was not read, so the
+  cause is not settled. Sign-off's hold at FF is +0.5 ps. Run r33 compared the estimate with the extraction net by
   net: the estimate's capacitance on short nets (about twice their routed length) and on
   some long M5 nets slows the data-path cells, resistance plays almost no part, and the
   clock branches of the S5-to-S6 tag registers no longer cancel. Reading the constraints
   before global route, so that the router knows the clock nets, was noticed in r33 and
   not tried.
 - release 1.4's own layout has +1.7 ps of setup on an input path whose budget counts
-  from the reference register's clock arrival (r26); the branch's layout has +10.0 ps.
+  from the reference register's clock arrival (r26); the branch's layout has +6.1 ps
+  (r39), on a path from `link_run`, whose QN net the ECO routed again.
 - the SRAM views are typical-only, so every SRAM figure is an estimate.
 - the hand-off models are fitted at the constraints' driving cell and 5 fF load; at other
   drivers and loads their arcs follow the tool's tables, which the read-back does not
@@ -227,28 +260,26 @@ AXI4 manager purple); at this size the GUI draws no other standard cell. Drawn b
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 16 of 20 (30 of 30 at 1b7bba7) | sign-off `mutants`, r38 |
 | hand-off models and constraints | as the base | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner); the read-back first failed on the integration notes, which had no pin or pad table of the derivative; with them it passes | `make handoff-check`, r38 |
 
-Left open on the derivative: the gpu_clk port-register skew at FF (0.6 ps over; the
-seven latest are rasterizer-input registers of ingress on one branch, each with a clock
-sink buffer of its own; SLVT on those eight buffers reads 41.8 ps in `make
-layout-targets` on a copy of the final database, but moves their clock 11.7 ps earlier at
-SS, past the 11.2 ps of setup left on `in_body[89]`, so the mend belongs before the
-recovery stage's setup step; trials, r38), then its sign-off run again, its RTL freeze and the
-`die_area_um2` goal, its floorplan check in CI, and a clean-checkout release of both
-levels from one commit. The flow's hold view at global route is up to 13.0 ps more
-optimistic than sign-off at FF (2 of 46 within 2 ps; the final stage agrees on 46 of 46,
-r38). Hold at FF is +0.01 ps on the ID macro's write data, where the hold ECO mends only
-endpoints under 0. The sign-off run's mutant step left one survivor that it had caught
-at 1b7bba7: an address bit inverted at the address pin of a single-port ID macro, which
-reads and writes through that one pin, so that the change permutes its rows (reasoned,
-not proved). The step that tries survivors for such differences was ended by the kernel
-for memory (`Out of memory: Killed process ... (yosys.bin)`, 15.0 GB) while the base's
-hand-off sessions shared the machine. Its global-route repair took 81 minutes in r37 (23 in r34). Four
-control mutants survive at both levels (`u_id_store.partial` twice, `u_record.busy`,
-`u_axi_manager.manager_busy`); none changes a port, and all four are above the bars.
-Memory is a limit of running the levels side by side: the derivative's detailed router
-held 15.9 GB when the kernel ended it beside a CI run whose derivative mutant step held
-two Yosys processes of about 13.8 GB each (r34); its hold ECO's router peaked at 23.5 GB
-(r38).
+Left open on the derivative: the second sign-off run of its ECO layout, under way at
+ad0d4ab, and its power shares, power classes, IR maps, hold view and hand-off set on
+that layout; then its RTL freeze and the `die_area_um2` goal, its floorplan check in CI,
+and a clean-checkout release of both levels from one commit. The flow's hold view at
+global route is up to 13.0 ps more optimistic than sign-off at FF (2 of 46 within 2 ps;
+the final stage agreed on 46 of 46, r38). Hold at FF is +0.07 ps (r39), where the hold
+ECO mends only endpoints under 0. The sign-off run's mutant step left one survivor that
+it had caught at 1b7bba7: an address bit inverted at the address pin of a single-port ID
+macro, which reads and writes through that one pin, so that the change permutes its rows
+(reasoned, not proved). The step that tries survivors for such differences was ended by
+the kernel for memory in r38 and again in r39 (`yosys exited with -9`), both times while
+another level's hand-off or read-back shared the machine; in r39 the run's own Yosys
+processes and its sign-off process held about 43 GB together at their peak. Four control
+mutants survive at both levels (`u_id_store.partial` twice, `u_record.busy`,
+`u_axi_manager.manager_busy`); none changes a port, and all four are above the bars. The
+power recovery put back eight of its nine batches whole on the port-skew layout (1,988
+swaps kept, 3,409 in r38), since endpoints at 4 to 9 ps of setup lost slack with no
+swapped cell beside them. Memory is a limit of running the levels side by side: the
+derivative's detailed router held 15.9 GB when the kernel ended it beside a CI run (r34);
+its hold ECO's router peaked at 23.5 GB (r38).
 
 Each level is one flat block, so flat timing across a hierarchy does not arise. The
 runs and their records are in [runs/](runs/index.rst); the power and IR report is
@@ -272,14 +303,15 @@ and `xvfb-run` for the picture. `.ci/run` installs the Debian packages it uses.
 | `make place` | synthesis, floorplan, scan swap, taps, grid and placement into `build/flow/` |
 | `make ir-place` | static IR drop of the placed trial with the macros at the specification's power and the standard cells at the base's full-load density, before the straps are fixed |
 | `make final` | the stages after placement too: clock tree, scan stitch, repair, global route with repair, detailed route and fillers, threshold recovery and the hold ECO on the routed database, then the final database, netlist, SPEF and GDS |
-| `make signoff` | both levels side by side (8 and 7 threads), each its layout to GDS, its whole sign-off run (recorded in `runs/signoff.csv`), the own checks and the hand-off set, with each level's output in `build/signoff_LEVEL.log`; outside CI, and it exits non-zero while an own check fails |
-| `make signoff-otley_vsr`, `make signoff-otley_vsr_2k` | the same for one level (the base's took 4 h 7 min at 8 threads beside the derivative's flow: layout 2 h 20 min, sign-off run 29 min, own checks about an hour, hand-off and read-back about 15 min, r37; the derivative's from detailed routing on, at 7 threads: recovery 25 min, hold ECO 61 min, final stage 8 min, sign-off run 2 h 8 min, scan shift about 40 min, r38) |
+| `make final ECO=reset_handshake` | the signed-off layout: the reset-handshake ECO on the recovered database of 182a600, rebuilt from that commit in a worktree under `build/eco_start` where it is missing, then the setup step, the hold ECO and the final stage, in `build/eco/` (base about an hour, derivative about two) |
+| `make signoff` | both levels side by side (8 and 7 threads), each the synthesis of the present RTL and its ECO layout to GDS, its whole sign-off run (recorded in `runs/signoff.csv`), the own checks and the hand-off set, with each level's output in `build/signoff_LEVEL.log`; outside CI, and it exits non-zero while an own check fails |
+| `make signoff-otley_vsr`, `make signoff-otley_vsr_2k` | the same for one level (r39, with every layout stage up to date: the base's sign-off run 28 min at 8 threads, own checks about 40 min, hand-off and read-back about 30 min; the derivative's sign-off run 77 min at 7 threads with the machine to itself, scan shift about 40 min; the ECO stages took about an hour on the base and two on the derivative) |
 | `make handoff` | GDS, LEF, Liberty models of both modes at three corners (a `-max` and a `-min` file each), netlist, SPEF, stand-alone SDCs of each mode and corner, scan chain description and sign-off's power and IR reports, gathered in `build/handoff/LEVEL` |
 | `make handoff-check` | reads the hand-off set back and fails beyond 2 ps of model optimism or 1 ps of constraint difference at any port, mode and corner; also the abstract against the layout, the GDS, netlist, scan description and reports |
 | `make own-checks` | the project's own checks beside sign-off: scan shift through every chain, four-state simulation after reset, idle and replay power ratios, standard-cell power, area and hold buffers by class against release 1.4's targets, idle SRAM enables, SLVT share and port-register skew, IR maps, and the flow's hold view at global route and at the final stage against sign-off's |
 | `make ir` | static IR drop of the routed layout with the workload's activity (after `make power-runs` and `make macro-views`), failing above 2.4% at full load |
 | `make resolve-hold` | back-to-back tiles through resolve at 2,048 against the slot hold bound (in CI) |
-| `make reset-overlap` | the reset controller alone under 2,000 random resets at each of four clock pairs (in CI; `SEED` picks the seeds, `RESET_CTRL` another copy of the controller) |
+| `make reset-overlap` | the reset controller alone under 2,000 random resets and 4,000 gpu resets with a fabric reset around their end, at each of five clock pairs (in CI, about 16 s; `SEED` picks the seeds, `RESET_CTRL` another copy of the controller) |
 | `make base-equivalence` | the base's synthesized netlist against release 1.4's, rebuilt from 0df99e1 where it is absent; it held the derivative's changes to the base (r31), and it fails since the reset mends of 49014f1 change the base's netlist |
 | `make root-gate-proof` | the proofs of review row G5 (outside CI, about 20 minutes) |
 | `make model` | the two Murphi models (outside CI) |
