@@ -374,8 +374,12 @@ Derivative otley_vsr_2k
 -----------------------
 
 The derivative's routed layout of run r38 (the layout of 49014f1 with the recovery and
-hold ECO stages of b15606a; sign-off fails on its port-register skew at FF, so it is not
-signed off) reads, with the same benches, macros and supplies as the base:
+hold ECO stages of b15606a, not signed off) read, with the same benches, macros and
+supplies as the base, the table below. Its signed-off layout, the reset-handshake ECO on
+the port-skew layout of 182a600 (run r39, from a clean clone of ad0d4ab), reads 26.43 mW
+of standard-cell power at full load, 10.07 mW (38.1%) in replay only and 1.71 mW (6.5%)
+idle, a ``power_mw`` of 60.17 mW, and a static drop of 1.73% on VDD and 1.52% on VSS,
+2.16% and 1.90% at 1.25 times full load (the maps below are r39's).
 
 .. list-table::
    :header-rows: 1

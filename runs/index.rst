@@ -339,9 +339,10 @@ first global route. Area is the placed design area including the 14 macros.
      - 0
      - 16,219
    * - :doc:`r39-reset-handshake-eco` (``otley_vsr_2k``)
-     - 6c322da as an ECO on 182a600 (with the port-skew step); 2f1f5f5
+     - 6c322da as an ECO on 182a600 (with the port-skew step); 2f1f5f5 and ad0d4ab
      - ECO on the recovered database with the port-skew step, hold ECO, ``make
-       signoff-otley_vsr_2k`` at 2f1f5f5: SIGNOFF FAIL on a stale pending row only; again at ad0d4ab
+       signoff-otley_vsr_2k`` at 2f1f5f5: SIGNOFF FAIL on a stale pending row only; sign-off again
+       from a clean clone of ad0d4ab: SIGNOFF PASS
      - 125,813 standard cells
      - +5.4 / 0 (sign-off)
      - met (sign-off)

@@ -1,5 +1,5 @@
-r39: the reset-handshake mend laid out as an ECO at both levels, and the derivative's port-register skew
-=====================================================================================================
+r39: the reset-handshake mend laid out as an ECO and signed off at both levels, with the derivative's port-register skew mended
+===============================================================================================================================
 
 Review row F3 is a fault of the reset handshake: a ``fabric_rst_n`` that falls while the
 gpu side is still in its handshake after a longer ``gpu_rst_n`` let the gpu domain leave
@@ -195,5 +195,30 @@ was ended by the kernel again (``yosys exited with -9``) while the base's read-b
 the machine; the run's own Yosys processes and sign-off process held about 43 GB together
 at their peak. Scan shift (6,027 cycles), four-state and ``make layout-targets`` (SLVT
 5.27%, port skew as above) pass on this layout. Commit ad0d4ab removes the stale pending
-rows; the second sign-off run of the same layout from a clean clone of it was under way
-when this record was written.
+rows.
+
+Commit ad0d4ab removes the stale rows. The derivative's sign-off run from a clean clone
+of it, with ``make final ECO=reset_handshake`` up to date (every stage ``inputs
+unchanged``) and the recipe's sign-off command (``signoff run signoff/otley_vsr_2k.toml
+-j 7 --record``), with the machine to itself but for the own checks below, in 70 min::
+
+    PASS  rtl          6 of 6 items passed, 437 s
+    PASS  mutants      2 of 2 items passed, 1140 s
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed, 3558 s
+    SIGNOFF PASS otley_vsr_2k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its mutant step set survivor 18 aside by rule, without proof, and drew another: 30 of
+30 caught, 16 of 20 in control logic. Setup +5.4 ps, hold +0.07 ps at FF and +3.1 ps at
+SS, IR drop 1.73% and 1.52%, ``power_mw`` 60.17 mW, coverage 99.6% and 98.9%. The own
+checks were run by hand from the recipe's targets on the same build: scan shift, four-state
+and ``make layout-targets`` at 2f1f5f5 (above); the power runs (without the recipe's
+rewrite of the macro views, which the running sign-off read), power shares 6.5% idle and
+38.1% replay only, idle SRAM enables, power classes (26.426 mW, 17,802.3 um², 1,473 hold
+buffers), IR maps (2.16% and 1.90% at 1.25 times) and the hold view (global route 2 of 46
+within 2 ps, final 46 of 46) at ad0d4ab. The derivative's hand-off set was not written
+for this layout.
+
+Not done here: a release. The base's run is from 2f1f5f5 and the derivative's from
+ad0d4ab, which differ only in ``scripts/power_classes.py`` and ``signoff/pending``, and
+the pending list still holds the hold-view row.

@@ -16,16 +16,16 @@ otley_vsr,timed_endpoints,67868
 otley_vsr,wire_length_um,592400
 otley_vsr_2k,bench_short_tile_rate,0.9557
 otley_vsr_2k,bench_stream_rate,1
-otley_vsr_2k,cell_area_um2,17795.9
+otley_vsr_2k,cell_area_um2,17802.3
 otley_vsr_2k,core_area_um2,49380.7
 otley_vsr_2k,die_area_um2,50365.2
 otley_vsr_2k,excepted_endpoints,2212
 otley_vsr_2k,exceptions,18
-otley_vsr_2k,hold_slack_ns,1e-05
+otley_vsr_2k,hold_slack_ns,6.6e-05
 otley_vsr_2k,max_delays_ns,12.159
 otley_vsr_2k,period_ns,0.909
-otley_vsr_2k,power_mw,60.111
-otley_vsr_2k,setup_slack_ns,0.005389
-otley_vsr_2k,synth_cells,122209
+otley_vsr_2k,power_mw,60.1736
+otley_vsr_2k,setup_slack_ns,0.005428
+otley_vsr_2k,synth_cells,122793
 otley_vsr_2k,timed_endpoints,87922
-otley_vsr_2k,wire_length_um,1.14714e+06
+otley_vsr_2k,wire_length_um,1.148e+06

@@ -72,8 +72,7 @@ commit (`make handoff-check ECO=reset_handshake`): every model and hand-off SDC 
 0.1 ps at each of 1,218 port checks for each mode and corner, and the files, reports,
 pin map and pad table pass.
 
-**Derivative `otley_vsr_2k`: its ECO layout passes every sign-off check; its sign-off
-run failed only on a stale pending row, and a second run is under way at ad0d4ab.** Its
+**Derivative `otley_vsr_2k`: SIGNOFF PASS (r39, commit ad0d4ab), not released.** Its
 function is complete at 2,048 primitives: bench, coverage and mutants at the bars, the
 resolve-unit slot-hold bench, and review rows D1 to D5 (runs r30, r34). Run r38's layout
 failed only the gpu_clk port-register skew at FF (46.0 ps against 45.45 ps): seven ingress
@@ -82,20 +81,27 @@ at every corner while the cells speed up at FF. The recovery stage now brings po
 registers beyond 80% of that limit in by flavours of their clock buffers before its setup
 step (`flow/port_skew.tcl`, 182a600; 9 clock buffers to SLVT), and the reset-handshake
 ECO followed on that database: 62 patch cells and 110 nets routed with 0 markers, no
-setup miss, then the hold ECO's 20 buffers and ties. `make signoff-otley_vsr_2k` from the
-clean clone of 2f1f5f5 (r39):
+setup miss, then the hold ECO's 20 buffers and ties. Its sign-off run from the clean
+clone of 2f1f5f5 passed every check but failed on a stale pending row ("nothing fails
+under the pending row otley_vsr_2k:clocks: remove the row"); ad0d4ab removes that row and
+the layout-targets row and changes nothing that the layout is built from. The same
+layout's sign-off run from a clean clone of ad0d4ab (`make final` up to date, then the
+recipe's `signoff run ... -j 7 --record`, 70 min with the machine to itself):
 
-    SIGNOFF FAIL otley_vsr_2k (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS otley_vsr_2k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The one failing item was `pending/*`: "nothing fails under the pending row
-otley_vsr_2k:clocks: remove the row". Every port-register skew passed (40.6 ps at FF,
-34.2 ps at SS, 26.9 ps at TT, 0 of 249 over), as did setup (+5.4 ps), hold (+0.07 ps at
-FF), IR drop, DRC, LVS, equivalence, gatesim and sign-off's power check. ad0d4ab removes
-the row (and the layout-targets row, whose check now passes) and changes nothing that the
-layout is built from; the second run of the same layout from a clean clone of it was under
-way when this commit was made. Of its own checks, the scan shift (6,027 cycles), the
-four-state simulation and the SLVT share and port-register skew pass on this layout; the
-power shares, power classes, IR maps, hold view and the hand-off set were not run on it.
+Its own checks on this layout pass but the hold view at global route (2 of 46 within
+2 ps; the final stage 46 of 46): scan shift (6,027 cycles), four-state, the power shares
+(6.5% and 38.1%), idle SRAM enables, power classes, SLVT share and port-register skew
+(40.6 ps at FF), and the IR maps. They were run by hand from the recipe's targets at
+2f1f5f5 and ad0d4ab on the same build, the power runs without the recipe's rewrite of
+the macro views, which the running sign-off read. Its hand-off set was not written for
+this layout (r38's, of the layout before the ECO, read back clean).
+
+Both levels are thus signed off, the base from 2f1f5f5 and the derivative from ad0d4ab,
+which differ only in `scripts/power_classes.py` and `signoff/pending`; no release is
+declared, since a release needs both levels signed off from one commit with an empty
+pending list (`--release`).
 
 ### Base `otley_vsr`
 
@@ -222,12 +228,13 @@ Left open on the base:
 
 ### Derivative `otley_vsr_2k`
 
-Figures from run r38 (the layout of commit 49014f1 with the recovery and hold ECO stages
-of b15606a, not signed off) unless another run is named.
+Figures from run r39 (the reset-handshake ECO on the layout of 182a600, signed off from a
+clean clone of ad0d4ab) unless another run is named.
 
 ![routed derivative, PRIMS = 2,048, units in colour, bumps named by rail](doc/figures/2k/final.jpg)
 
-The routed derivative of run r38, its cells coloured by unit as in the GUI's highlight
+The routed derivative of run r38, before the port-skew swaps and the ECO of r39, which
+move no cell but the hold ECO's and add 82 cells in place (not drawn again), its cells coloured by unit as in the GUI's highlight
 colours (the bitmap green, replay with its rank copy yellow, resolve cyan, the record
 pipeline magenta, ingress red, the plane setup blue, the crossing FIFOs dark green, the
 AXI4 manager purple); at this size the GUI draws no other standard cell. Drawn by
@@ -235,44 +242,42 @@ AXI4 manager purple); at this size the GUI draws no other standard cell. Drawn b
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r38 |
+| throughput `stream_rate` | at least 1.0 | 1.0 (RTL bench and the final netlist's gatesim) | sign-off, r39 |
 | slot hold at 2,048 | 167 + max(R, ⌈0.344·V⌉) cycles, R in groups of four IDs | no tile at the bound stalls in 7 cases; the tightest needs 157 | `make resolve-hold` |
 | acceptance to masked write | at most 7 cycles | 6 cycles, as the base (same record pipeline) | bench |
-| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +5.4 ps (`u_resolve.slice_select[13]` to `u_resolve.g_queue[0].entry_word[43]`) | sign-off `slack`, r38 |
-| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+48.6 ps in the flow's final stage) | sign-off `slack`, r38 |
-| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +0.01 ps at FF (an ID macro's write data), +3.1 ps at SS | sign-off `slack`, r38 |
-| shift mode (10 ns) | setup and hold met | setup +6.16 ns, hold as above | sign-off `slack`, r38 |
-| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | gpu_clk 34.5 ps at SS, 37.1 ps at TT, **46.0 ps at FF (2 of 249 over, miss)**; fabric_clk 34.3 and 19.0 ps | sign-off `clocks`, `make layout-targets`, r38 |
-| clock slew | at most 60 ps at TT | 52.9 ps | sign-off `clocks`, r38 |
-| signal slew | at most 0.32 ns | 0.302 ns at SS, 0.281 ns at FF | sign-off `electrical`, r38 |
-| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r38 |
+| gpu_clk setup at SS, 5% OCV | slack at least 0 at 909 ps | +5.4 ps (`u_resolve.slice_select[13]` to `u_resolve.g_queue[0].entry_word[43]`) | sign-off `slack`, r39 |
+| fabric_clk setup at SS | slack at least 0 at 1,250 ps | met (+48.6 ps in the flow's final stage) | sign-off `slack`, r39 |
+| hold at SS and FF, both modes, SRAM margin in the constraints | slack at least 0 | +0.07 ps at FF (an ID macro's write data), +3.1 ps at SS | sign-off `slack`, r39 |
+| shift mode (10 ns) | setup and hold met | setup +6.16 ns, hold as above | sign-off `slack`, r39 |
+| port-register clock skew | 5% of the period (45.5 ps at gpu_clk, 62.5 ps at fabric_clk) | gpu_clk 34.2 ps at SS, 26.9 ps at TT, 40.6 ps at FF (0 of 249 over; 46.0 ps in r38); fabric_clk 34.3 and 19.0 ps | sign-off `clocks`, `make layout-targets`, r39 |
+| clock slew | at most 60 ps at TT | 52.9 ps | sign-off `clocks`, r39 |
+| signal slew | at most 0.32 ns | 0.302 ns at SS, 0.281 ns at FF | sign-off `electrical`, r39 |
+| routing, DRC, LVS | no marker beyond a stock block's | 0 router markers; drc, lvs and routing pass | sign-off, r39 |
 | outline | 3:2 at 52% of its netlist after the scan swap | core 272.16 x 181.44 um, die 274.32 x 183.60 um (50,365 um²); not yet frozen | sign-off `goals` figures, r38 |
-| equivalence to the RTL | proved | final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist (`equiv`) | sign-off, r38 |
-| SLVT share | at most 25% of cells | 5.27% (6,623 of 125,754 standard cells) | `make layout-targets`, r38 |
-| idle standard-cell power | at most 15% of full load | 6.5% (1.71 of 26.36 mW at TT) | sign-off `power` on each run, r38 |
-| replay-only standard-cell power | at most 45% of full load | 38.2% (10.07 mW) | sign-off `power` on each run, r38 |
-| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r38 |
-| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.73% VDD and 1.52% VSS at sign-off's 60.11 mW; 2.16% VDD and 1.90% VSS at 1.25 times | sign-off `ir`, `scripts/ir_map.py`, r38 |
-| size | about 126,000 synthesized cells (plan, corrected); sign-off's limit 236,000 | 122,209 synthesized; 110,730 logic cells, buffers and ties aside (125,754 placed standard cells without fillers) | sign-off `size`, r38 |
-| scan chains | 8, none across a domain | 6 gpu_clk chains of 2,966 to 2,982 flops, 2 fabric_clk of 1,373 and 1,381; all shift clean through the final netlist (6,027 cycles) | `scripts/scan_shift.py`, r38 |
-| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r38 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | sign-off `coverage`, r38 |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30, 16 of 20 (30 of 30 at 1b7bba7) | sign-off `mutants`, r38 |
-| hand-off models and constraints | as the base | every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner); the read-back first failed on the integration notes, which had no pin or pad table of the derivative; with them it passes | `make handoff-check`, r38 |
+| equivalence to the RTL | proved | the ECO's final netlist proved equal to the RTL (`rtl`) and to the synthesized netlist of the present RTL (`equiv`) | sign-off, r39 |
+| SLVT share | at most 25% of cells | 5.27% (6,633 of 125,813 standard cells) | `make layout-targets`, r39 |
+| idle standard-cell power | at most 15% of full load | 6.5% (1.71 of 26.43 mW at TT) | sign-off `power` on each run, r39 |
+| replay-only standard-cell power | at most 45% of full load | 38.1% (10.07 mW) | sign-off `power` on each run, r39 |
+| SRAM enables in idle | none toggles | none of 28 enable pins of the 14 macros toggles | `scripts/idle_sram_enables.py`, r39 |
+| static IR drop | 3% at 1.25 times full load (2.4% at full load) | 1.73% VDD and 1.52% VSS at sign-off's 60.17 mW; 2.16% VDD and 1.90% VSS at 1.25 times | sign-off `ir`, `scripts/ir_map.py`, r39 |
+| size | about 126,000 synthesized cells (plan, corrected); sign-off's limit 236,000 | 122,793 synthesized from the present RTL; 111,292 logic cells, buffers and ties aside (125,813 placed standard cells without fillers) | sign-off `size`, r39 |
+| scan chains | 8, none across a domain | 6 gpu_clk chains of 2,966 to 2,982 flops, 2 fabric_clk of 1,373 and 1,381; all shift clean through the final netlist (6,027 cycles) | `scripts/scan_shift.py`, r39 |
+| four-state after reset | no control output unknown | all 13 known on the final netlist | `scripts/four_state.py`, r39 |
+| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | sign-off `coverage`, r39 |
+| mutants | 26 of 30, and 14 of 20 in control | 30 of 30 (one set aside by rule and redrawn), 16 of 20 | sign-off `mutants`, r39 |
+| hand-off models and constraints | as the base | not written for r39's layout; on r38's, every model within 0.1 ps of the netlist, every hand-off SDC within 0.1 ps of the committed constraints (1,218 port checks for each mode and corner); the read-back first failed on the integration notes, which had no pin or pad table of the derivative; with them it passes | `make handoff-check`, r38 |
 
-Left open on the derivative: the second sign-off run of its ECO layout, under way at
-ad0d4ab, and its power shares, power classes, IR maps, hold view and hand-off set on
-that layout; then its RTL freeze and the `die_area_um2` goal, its floorplan check in CI,
+Left open on the derivative: its hand-off set on the ECO layout, and its own checks
+through the recipe rather than by hand; then its RTL freeze and the `die_area_um2` goal, its floorplan check in CI,
 and a clean-checkout release of both levels from one commit. The flow's hold view at
 global route is up to 13.0 ps more optimistic than sign-off at FF (2 of 46 within 2 ps;
 the final stage agreed on 46 of 46, r38). Hold at FF is +0.07 ps (r39), where the hold
-ECO mends only endpoints under 0. The sign-off run's mutant step left one survivor that
-it had caught at 1b7bba7: an address bit inverted at the address pin of a single-port ID
-macro, which reads and writes through that one pin, so that the change permutes its rows
-(reasoned, not proved). The step that tries survivors for such differences was ended by
-the kernel for memory in r38 and again in r39 (`yosys exited with -9`), both times while
-another level's hand-off or read-back shared the machine; in r39 the run's own Yosys
-processes and its sign-off process held about 43 GB together at their peak. Four control
+ECO mends only endpoints under 0. Mutant 18 (an address bit inverted at the address pin
+of a single-port ID macro, which permutes its rows) survived r38 and r39's first run,
+whose step that tries survivors was ended by the kernel for memory (`yosys exited with
+-9`) while another level's hand-off or read-back shared the machine; the run's own Yosys
+processes and its sign-off process held about 43 GB together at their peak. The passing
+run set it aside by rule, without proof, and drew another. Four control
 mutants survive at both levels (`u_id_store.partial` twice, `u_record.busy`,
 `u_axi_manager.manager_busy`); none changes a port, and all four are above the bars. The
 power recovery put back eight of its nine batches whole on the port-skew layout (1,988
