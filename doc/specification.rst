@@ -1242,8 +1242,7 @@ pair plus one offer taken back (15, 15 and 7 ``fabric_clk`` cycles and four stat
 edges). With the default seeds (1 to 5) the longest times are 45.4, 38.3, 54.1, 535.9
 and 54.4 ns against bounds of 114.9, 61.5, 139.8, 990.0 and 139.7 ns. Seed 24 at
 10,000/10,000 ps fails the second check in one episode, a gpu reset in UP before its
-hold followed by a fabric reset (`Reset handshake`_), as it does on the RTL before the
-mends of the handshake.
+hold followed by a fabric reset (`Reset handshake`_).
 
 Memories
 --------
@@ -2066,14 +2065,17 @@ part of the tree.
 The reset-handshake mend (`Reset handshake`_) is laid out at both levels as an ECO on
 the recovered databases of 182a600, the last layouts built before it. With ``ECO`` set
 (``make final ECO=reset_handshake``) the recovery stage is the patch, in ``build/eco``,
-and the hold ECO and final stages follow on it as in the flow. The patch
-(``eco/reset_patch.v``) takes the D nets of the fabric side's state, ``link_ack``,
-``fabric_link_run``, root-wake and dwell registers as they stand, with the registers'
-outputs, and gives their next state with the mend: in RISE with its own reset requested
-the side goes to HOLD, and in every other state the D nets pass unchanged. The patched
-netlist therefore equals the mended RTL register by register. Yosys maps the patch to
-RVT cells without the flow's barred cells, the cells take free sites beside those
-registers, and only the nets that they touch are routed again
+and the recovery stage's setup step (``eco/reset_setup.tcl``), the hold ECO and the
+final stage follow on it. The patch (``eco/reset_patch.v``) has a part for each side.
+From the D nets of the 25 registers that the mend changes, as they stand, and the
+registers' outputs, it gives their next state with the mend: on the fabric side (state,
+``link_ack``, ``fabric_link_run``, root wake, dwell) RISE with its own reset requested
+goes to HOLD; on the gpu side (state, ``gpu_reset`` and its root copy, ``link_run``, root
+wake, ``stale_offer``, dwell, wait) RISE takes no offer while it sees a fabric reset,
+counts an offer that stands then as stale and starts its wait again. In every other
+state the D nets pass unchanged. The patched netlist therefore equals the mended RTL
+register by register. Yosys maps the patch to RVT cells without the flow's barred
+cells, the cells take free sites beside those registers, and only the nets that they touch are routed again
 (``eco/reset_handshake.tcl``, ``eco/reset_route.tcl``). The extraction that follows
 fails on a patched register without setup. Each level's start is rebuilt from 182a600 in
 a worktree of its own (``scripts/eco_start.sh``) where it is missing or out of date. The
